@@ -94,6 +94,46 @@ module lze_coder (
     end
   end
 
+  // token slice
+  // The token crosses from the front end's band into the coder's, and the distance slot logic
+  // behind it made the worst path at global route (run route-1). The slice takes the crossing
+  // on a register of its own next to the coder. A token moves in during the cycle that the
+  // sequencer takes the one ahead of it, so the slice costs one cycle of latency and no
+  // throughput, and the engine is idle only once the slice is empty.
+  logic        held_valid;
+  logic [2:0]  held_kind;
+  logic [8:0]  held_length;
+  logic [12:0] held_distance;
+  logic [1:0]  held_rep_index;
+  logic [7:0]  held_literal;
+  logic [7:0]  held_previous;
+  logic [7:0]  held_match_byte;
+  logic [1:0]  held_position;
+  logic        sequencer_ready;
+
+  assign token_ready = ~held_valid | sequencer_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (token_ready) begin
+      held_valid <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_ready & token_valid) begin
+      held_kind <= token_kind;
+      held_length <= token_length;
+      held_distance <= token_distance;
+      held_rep_index <= token_rep_index;
+      held_literal <= token_literal;
+      held_previous <= token_previous;
+      held_match_byte <= token_match_byte;
+      held_position <= token_position;
+    end
+  end
+
   // token held by the sequencer
   logic [3:0]  state;
   logic [3:0]  step;
@@ -124,7 +164,7 @@ module lze_coder (
   logic [6:0]  incoming_base;
   logic [6:0]  incoming_special;
 
-  assign incoming_value = token_distance - 13'd1;
+  assign incoming_value = held_distance - 13'd1;
 
   always_comb begin
     incoming_top = 4'd0;
@@ -136,7 +176,7 @@ module lze_coder (
   end
 
   always_comb begin
-    if (token_kind == TOKEN_END) begin
+    if (held_kind == TOKEN_END) begin
       incoming_slot = 6'd63;
     end else if (incoming_value[12:2] == 11'd0) begin
       incoming_slot = {4'd0, incoming_value[1:0]};
@@ -280,8 +320,8 @@ module lze_coder (
   // token handshake
   logic take_token;
 
-  assign token_ready = slot_second & ((step == STEP_IDLE) | token_done);
-  assign take_token = token_ready & token_valid;
+  assign sequencer_ready = slot_second & ((step == STEP_IDLE) | token_done);
+  assign take_token = sequencer_ready & held_valid;
 
   // sequencer
   logic [7:0] node_next;
@@ -329,15 +369,15 @@ module lze_coder (
 
   always_ff @(posedge clk) begin
     if (take_token) begin
-      kind <= token_kind;
-      rep_index <= token_rep_index;
-      position_state <= token_position;
-      literal_macro <= token_previous[7];
-      literal_base <= {1'b0, token_previous[6:5], 5'd0} + {2'd0, token_previous[6:5], 4'd0};
-      literal_bits <= token_literal;
-      match_bits <= token_match_byte;
-      length_symbol <= (token_kind == TOKEN_END) ? 9'd0 : token_length - 9'd2;
-      distance_bits <= (token_kind == TOKEN_END) ? 16'hFFFF : {3'd0, incoming_value};
+      kind <= held_kind;
+      rep_index <= held_rep_index;
+      position_state <= held_position;
+      literal_macro <= held_previous[7];
+      literal_base <= {1'b0, held_previous[6:5], 5'd0} + {2'd0, held_previous[6:5], 4'd0};
+      literal_bits <= held_literal;
+      match_bits <= held_match_byte;
+      length_symbol <= (held_kind == TOKEN_END) ? 9'd0 : held_length - 9'd2;
+      distance_bits <= (held_kind == TOKEN_END) ? 16'hFFFF : {3'd0, incoming_value};
       slot <= incoming_slot;
       footer <= incoming_footer;
       special_base <= incoming_special;
@@ -561,6 +601,6 @@ module lze_coder (
     .idle                 (range_idle)
   );
 
-  assign coder_idle = (step == STEP_IDLE) & ~read_valid & ~execute_valid & range_idle;
+  assign coder_idle = ~held_valid & (step == STEP_IDLE) & ~read_valid & ~execute_valid & range_idle;
 
 endmodule

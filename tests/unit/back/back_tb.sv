@@ -199,7 +199,9 @@ module back_tb;
   end
 
   // throughput
-  // A plain literal must take exactly 18 cycles from its handshake to the next one.
+  // A plain literal must take exactly 18 cycles from the sequencer taking it to the sequencer taking
+  // the next token. The coder's token slice accepts a token at the port one token ahead, so the
+  // intervals are measured where the sequencer takes the token from the slice.
   int   last_take;
   logic last_literal;
   int   literal_intervals;
@@ -209,7 +211,7 @@ module back_tb;
   int   end_positions [$];
 
   always @(posedge clk) begin
-    if (!reset && token_valid && token_ready) begin
+    if (!reset && u_coder.take_token) begin
       if (last_literal && gap_percent == 0 && stall_percent == 0) begin
         literal_intervals <= literal_intervals + 1;
         if (cycle - last_take != 18) begin
@@ -220,11 +222,13 @@ module back_tb;
         end
       end
       last_take <= cycle;
-      last_literal <= (token_kind == 3'd0);
-      if (token_kind == 3'd4) begin
+      last_literal <= (u_coder.held_kind == 3'd0);
+      if (u_coder.held_kind == 3'd4) begin
         end_takes.push_back(cycle);
-        end_positions.push_back(int'(token_full_position));
       end
+    end
+    if (!reset && token_valid && token_ready && token_kind == 3'd4) begin
+      end_positions.push_back(int'(token_full_position));
     end
   end
 
