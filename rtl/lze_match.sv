@@ -235,7 +235,7 @@ module lze_match #(
   logic [1:0]           a_generation [2];
   logic [4:0]           a_step [2];
   logic [3:0]           a_offset [2];
-  logic [3:0]           a_shift [2];
+  logic [15:0]          a_shift_hot [2];
   logic [4:0]           a_room [2];
   logic [39:0]          a_select;
   logic [1:0]           a_first_odd;
@@ -558,7 +558,7 @@ module lze_match #(
         a_generation[x] <= lane_generation[free_lane] + 2'd1;
         a_step[x] <= 5'd0;
         a_offset[x] <= stage_offset;
-        a_shift[x] <= stage_shift;
+        a_shift_hot[x] <= 16'd1 << stage_shift;
         a_room[x] <= stage_reach > 10'd15 ? 5'd16 : stage_reach[4:0];
       end else begin
         a_probe[x] <= 1'b0;
@@ -567,7 +567,7 @@ module lze_match #(
         a_generation[x] <= lane_generation[continue_lane[x]];
         a_step[x] <= lane_issued[continue_lane[x]];
         a_offset[x] <= lane_offset[continue_lane[x]];
-        a_shift[x] <= lane_shift[continue_lane[x]];
+        a_shift_hot[x] <= 16'd1 << lane_shift[continue_lane[x]];
         a_room[x] <= (lane_reach[continue_lane[x]] - {lane_issued[continue_lane[x]], 4'b0000}) > 10'd15 ? 5'd16
                      : 5'(lane_reach[continue_lane[x]] - {lane_issued[continue_lane[x]], 4'b0000});
       end
@@ -585,12 +585,28 @@ module lze_match #(
 
   // pipe stage b: history data arrives, lookahead line pair read and aligned
 
+  // byte funnel
+  // The shift is held one-hot, so that each of its 16 registers selects one byte offset for the
+  // 128 window bits of its pipe. A binary shift fanned its low bit out to about a thousand
+  // multiplexers through a chain of buffers, the second worst path at global route (run route-1).
+  logic [127:0] funnel [2];
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      funnel[x] = '0;
+      for (int j = 0; j < 16; j++) begin
+        for (int k = 0; k < 16; k++) begin
+          funnel[x][8*j +: 8] = funnel[x][8*j +: 8] | ({8{a_shift_hot[x][k]}} & read_lines[256*x + 8*(k + j) +: 8]);
+        end
+      end
+    end
+  end
+
+
   always_ff @(posedge clk) begin
     b_probe_slot <= a_probe_slot;
     for (int x = 0; x < 2; x++) begin
-      for (int j = 0; j < 16; j++) begin
-        b_window[x][8*j +: 8] <= read_lines[256*x + 8*(int'(a_shift[x]) + j) +: 8];
-      end
+      b_window[x] <= funnel[x];
       b_probe[x] <= a_probe[x];
       b_first[x] <= a_first[x];
       b_lane[x] <= a_lane[x];
