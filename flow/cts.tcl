@@ -32,9 +32,12 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 
 # tree
+# The four group muxes and the clock gates stand between the trunk and the registers, and the
+# builder balances each tree below them on its own, which left 366 ps between groups (run cts-2).
+# Level balancing keeps the number of levels alike across them.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -repair_clock_nets
+    -balance_levels -repair_clock_nets
 
 # memory clock pins on the register tree
 # Each pin joins the leaf net of its own root, found through the tree's buffers only (never

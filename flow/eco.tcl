@@ -101,8 +101,7 @@ puts "touched nets: [dict size $touched], wires destroyed: $destroyed"
 # route the changes
 global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
 set drc_report [file join $build_dir eco_drc.rpt]
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $drc_report]} {
     set channel [open $drc_report]
