@@ -12,6 +12,8 @@ set block [ord::get_db_block]
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed from M4 up and
 # mostly on M5 (19 ohm/um), so the stock figure would size a slow, heavily buffered tree.
 set_wire_rc -clock -layer M5
+# Signal wires are estimated on M2, as at placement.
+set_wire_rc -signal -layer M2
 
 # memory clock pins off the tree
 # The tree builder would put the twelve macros on a macro tree of their own, clocked well

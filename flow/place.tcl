@@ -9,6 +9,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Scan flops may be resized here, but no new clock gate, delay cell or DFFHQx4 is placed.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
+# wire estimate
+# On the tree of run cts-2, the platform's average wire estimate read setup at -5 ps where
+# global-route parasitics read -387 ps, and M2's resistance and capacitance read -185 ps; the
+# token crossing's wire had 13.5 fF estimated and 25.7 fF at global route. Placement and its
+# repair estimate signal wires on M2, the nearest to what routing builds.
+set_wire_rc -signal -layer M2
+
 # ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
