@@ -101,3 +101,16 @@ include flow/backend.mk
 power-sources: $(BUILD)/pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || (tail -5 $(BUILD)/power_sources.log; false)
 include flow/checks.mk
+
+# sign-off
+# From a clean checkout: the RTL through every stage to the ECO's GDS and the hand-off views, the
+# project's checks on the final database, and then the signoff command's whole run. The run goes
+# ahead when a project check fails, and the target fails at the end if either did.
+.PHONY: signoff
+signoff: $(BUILD)/eco.odb
+	$(MAKE) --no-print-directory views
+	@status=0; \
+	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \
+		CHECK_WORK=build/checks/final || status=1; \
+	signoff run signoff/lze.toml --out build/signoff/lze || status=1; \
+	exit $$status

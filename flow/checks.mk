@@ -2,7 +2,7 @@
 # Each prints one verdict line and fails on its own. make checks runs them all, keeps each one's
 # output in the work folder and fails when any of them does.
 CHECK_PLACE ?= $(BUILD)/place.odb
-CHECK_CTS ?= $(firstword $(wildcard build/backend/cts.odb $(BUILD)/cts.odb) build/backend/cts.odb)
+CHECK_CTS ?= $(BUILD)/cts.odb
 CHECK_SYNTH ?= $(BUILD)/synth/lze.v
 CHECK_WORK ?= build/checks
 
