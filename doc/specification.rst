@@ -72,7 +72,11 @@ cleared. Before that point the selector can still take a match that restarts the
 of the block, so the history and the links must still hold it.
 
 The token interface between ``lze_select`` and ``lze_coder`` is a valid and ready handshake driven from the
-registers of the token FIFO.
+registers of the token FIFO. The coder takes each token into a register slice of its own before the sequencer
+reads it, so that the crossing from the front band to the coder band is a register-to-register wire and the
+distance slot logic starts from registers beside the coder. The slice takes the next token in the cycle in which
+the sequencer takes the one it holds, so it adds one cycle of latency and costs no throughput. It was added
+after the global route of run ``route-1``, where the crossing and the slot logic behind it made the worst path.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +117,7 @@ Four control signals connect the units and the top. ``block_hold`` stops ingest 
 ``front_idle`` is high when no block is in ingest, search or selection, no head table clear runs, no beat waits
 in the input register and the token FIFO is empty. A beat held in ingest's skid register does not count, so BIST
 can run while the next block's first beat waits.
-``back_idle`` is high when no token is in the coder and the output FIFO and ``m_axis`` are empty.
+``back_idle`` is high when no token is in the coder or its slice and the output FIFO and ``m_axis`` are empty.
 ``heads_clear`` is a pulse that makes ingest clear the head table before the next block.
 
 Compression algorithm
@@ -899,6 +903,11 @@ steps issued and decided, about 75 flops. The history aligners and byte comparat
 two compare pipes, one for each bank pair, so at most two steps issue in a cycle at any lane count. In each pair
 a candidate's first step ranks below only the ingest write, and the steps that continue a candidate rank last
 (Peppermint-LZE interface, section Requests that meet).
+
+Each pipe aligns its line pair with a byte funnel: the 16 window bytes start at one of 16 byte offsets of the
+32-byte pair. The offset is held one-hot, so that each of its 16 registers selects one offset for the 128 window
+bits of its pipe. With the offset held in binary, its low bit drove about a thousand multiplexers, and the
+buffer chain that repair built for it made the second worst path at the global route of run ``route-1``.
 
 Long matches are bounded by bandwidth, not by lanes. Before a nice-length exit, up to 11 candidates can match 63
 bytes, 5 reads each at the worst offset, and the nice candidate itself can take 18 reads (15 + 273 bytes), so a
