@@ -20,12 +20,11 @@ set_wire_rc -signal -layer M2
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # global placement
-# Timing-driven placement reruns design repair over all 55,000 nets at each reweighting step, which
-# took over seven minutes a step, so it reweights at two overflows only. Placement without timing
-# (run route-1) left the crossing into the coder band and the funnel's select nets long, and setup
-# fell from -5 ps after the tree to -387 ps at global route.
-global_placement -skip_initial_place -routability_driven -timing_driven \
-    -timing_driven_net_reweight_overflow {64 29} -density 0.5 -pad_left 1 -pad_right 1
+# Placement continues from the scan stage's, whose overflow is already below every reweighting
+# point, so timing-driven placement ran a full design repair at once; it had not ended after 20
+# minutes and was stopped. Placement is therefore wirelength and routability driven, and repair
+# follows on the M2 estimate.
+global_placement -skip_initial_place -routability_driven -density 0.5 -pad_left 1 -pad_right 1
 
 # repair
 estimate_parasitics -placement
