@@ -69,9 +69,10 @@ ir: $(BUILD)/pdn.odb
 timing: $(BUILD)/place.odb
 	$(OPENROAD) scripts/report_timing.tcl > $(BUILD)/timing.log 2>&1 || (tail -20 $(BUILD)/timing.log; false)
 
-check: $(BUILD)/place.odb
-	@$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check.log 2>&1; status=$$?; \
-	grep -E '^(FAIL|utilization|scan flops|floorplan check)' $(BUILD)/check.log; exit $$status
+CHECK_DB ?= $(BUILD)/place.odb
+check: $(CHECK_DB)
+	@CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|utilization|signal wire|scan flops|floorplan check)' $(BUILD)/check.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
@@ -110,7 +111,8 @@ include flow/checks.mk
 signoff: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
+	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \
 		CHECK_WORK=build/checks/final || status=1; \
-	signoff run signoff/lze.toml --out build/signoff/lze || status=1; \
+	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
 	exit $$status

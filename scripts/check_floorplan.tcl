@@ -159,6 +159,7 @@ foreach {instance band side orientation} $macro_table {
 if {$signal_layers ne {M2 M7}} {
     fail "signal layers are $signal_layers, not M2 to M7"
 }
+set wire_shapes 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -166,12 +167,21 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         foreach shape [odb::getWireShapes $wire] {
+            if {[$shape isVia]} {
+                continue
+            }
+            incr wire_shapes
             if {[[$shape getTechLayer] getName] in {M1 M8 M9}} {
                 fail "signal net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+            }
+            # the keep-out holds no signal wire
+            if {[$shape xMax] > [$keepout xMin] && [$shape yMax] > [$keepout yMin]} {
+                fail "signal net [$net getName] has a wire in the keep-out"
             }
         }
     }
 }
+puts "signal wire shapes checked for layers and the keep-out: $wire_shapes"
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
