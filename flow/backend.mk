@@ -1,18 +1,21 @@
 CTS_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/cts.tcl constraints/lze_flow.sdc
-ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/route.tcl constraints/lze_flow.sdc
+GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/route.tcl constraints/lze_flow.sdc
+ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/detail.tcl constraints/lze_flow.sdc
 FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/backend.mk
 ECO_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/eco.tcl constraints/lze_flow.sdc
 VIEWS_INPUTS := flow/common.tcl flow/views.tcl constraints/lze_flow.sdc
 
 INPUTS_cts = $(CTS_INPUTS)
+INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
 INPUTS_views = $(VIEWS_INPUTS)
 
-.PHONY: cts route final eco views
+.PHONY: cts global-route route final eco views
 
 cts: $(BUILD)/cts.odb
+global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 eco: $(BUILD)/eco.odb
@@ -22,9 +25,17 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
 	@grep -E '^(slack|latency|hold buffers)' $(BUILD)/cts.log
 
-$(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/cts.odb
+$(BUILD)/global_route.odb: $(BUILD)/global_route.inputs $(BUILD)/cts.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
-	@grep -E '^(slack|overflow|router violations)' $(BUILD)/route.log
+	@grep -E '^(slack|overflow|global route saved)' $(BUILD)/route.log
+
+# ROUTE_SETUP_LIMIT moves the setup gate of detailed routing (default -62 ps), for a run whose
+# record gives the reason.
+ROUTE_SETUP_LIMIT ?=
+$(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/global_route.odb
+	LZE_ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) $(OPENROAD) flow/detail.tcl > $(BUILD)/detail.log 2>&1 || \
+		(tail -20 $(BUILD)/detail.log; false)
+	@grep -E '^(slack|overflow|detailed routing|stopped|router violations)' $(BUILD)/detail.log
 
 # streaming
 # The technology file's LEF paths count from the DEF's folder, so it is written beside the DEF.

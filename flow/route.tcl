@@ -48,31 +48,5 @@ report_hold_buffers
 
 save_stage global_route
 
-# Detailed routing takes most of an hour, so it starts only when setup is within about 5% of the
-# period at global route. A run that misses stops here with the global-route database.
-set setup_limit -62.0
-set setup_worst [picoseconds [sta::worst_slack_scene [sta::find_scene slow] max]]
-if {$setup_worst < $setup_limit} {
-    puts "stopped at global route: setup WNS $setup_worst ps is beyond $setup_limit ps"
-    exit 1
-}
-
-# antennas
-# The kit's technology LEF has no antenna rules, so nothing is expected here.
-repair_antennas -iterations 3
-check_antennas -report_file [file join $build_dir route_antennas.rpt]
-
-# detailed route
-set drc_report [file join $build_dir route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
-puts "router violations: $violations"
-
-report_design_area
-report_cell_usage
-save_stage route
+# The setup at global route decides whether detailed routing starts (flow/detail.tcl).
+puts "global route saved: setup WNS [picoseconds [sta::worst_slack_scene [sta::find_scene slow] max]] ps"

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend_reports.tcl]
+
+load_stage global_route {slow fast}
+set ::clock_tree_built 1
+read_sdc [file join $project_root constraints lze_flow.sdc]
+set_thread_count 8
+
+# layers, as at global route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# guides of the repaired netlist
+# The database keeps no routing guides, so the repaired netlist is routed globally again.
+global_route -congestion_iterations 50 -congestion_report_file [file join $build_dir detail_congestion.rpt]
+puts "overflow: none"
+estimate_parasitics -global_routing
+report_corner_slack "at global route"
+
+# gate
+# Detailed routing takes most of an hour, so it starts only when setup is within about 5% of the
+# period at global route (-62 ps). LZE_ROUTE_SETUP_LIMIT moves the gate for a run whose record
+# gives the reason.
+set setup_limit -62.0
+if {[info exists ::env(LZE_ROUTE_SETUP_LIMIT)] && $::env(LZE_ROUTE_SETUP_LIMIT) ne ""} {
+    set setup_limit $::env(LZE_ROUTE_SETUP_LIMIT)
+}
+set setup_worst [picoseconds [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$setup_worst < $setup_limit} {
+    puts "stopped at global route: setup WNS $setup_worst ps is beyond $setup_limit ps"
+    exit 1
+}
+puts "detailed routing starts: setup WNS $setup_worst ps, gate $setup_limit ps"
+
+# antennas
+# The kit's technology LEF has no antenna rules, so nothing is expected here.
+repair_antennas -iterations 3
+check_antennas -report_file [file join $build_dir route_antennas.rpt]
+
+# detailed route
+set drc_report [file join $build_dir route_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+puts "router violations: $violations"
+
+report_design_area
+report_cell_usage
+save_stage route
