@@ -1,5 +1,6 @@
 CTS_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/cts.tcl constraints/lze_flow.sdc
-GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/route.tcl constraints/lze_flow.sdc
+GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/clock_balance.tcl flow/route.tcl \
+	constraints/lze_flow.sdc
 ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/detail.tcl constraints/lze_flow.sdc
 FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/backend.mk
 ECO_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/eco.tcl constraints/lze_flow.sdc

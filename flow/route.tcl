@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend_reports.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_stage cts {slow fast}
 set ::clock_tree_built 1
@@ -14,36 +15,60 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 # global route
 # A run with overflow stops here with the congestion report, since detailed routing from
-# overflowing guides takes hours and leaves shorts.
+# overflowing guides takes hours and leaves shorts. Each call routes every net afresh: after an
+# incremental reroute the global-route parasitics read setup at -365 ps where a fresh route of the
+# same netlist read -140 ps (run route-2), so every judgement is made on a fresh route.
 set congestion_report [file join $build_dir route_congestion.rpt]
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
-    puts "overflow: global route failed ($message), see $congestion_report"
-    write_db [file join $build_dir route_overflow.odb]
-    exit 1
+proc route_afresh {label} {
+    global congestion_report build_dir
+    if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report} message]} {
+        puts "overflow: global route failed ($message), see $congestion_report"
+        write_db [file join $build_dir route_overflow.odb]
+        exit 1
+    }
+    estimate_parasitics -global_routing
+    report_corner_slack $label
 }
-puts "overflow: none"
 
-estimate_parasitics -global_routing
-report_corner_slack "at global route"
+route_afresh "at global route"
+puts "overflow: none"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# clock balance
+# The tree was balanced on estimated clock wires. On routed ones the groups and the gated branches
+# drift apart (362 ps of clk skew at global route in run route-2, 119 ps of it on one worst path), so
+# they are balanced again here on global-route parasitics (flow/clock_balance.tcl).
+set insertions [balance_clock BUFx12_ASAP7_75t_L 27.0 15.0 -global_routing]
+global_route -start_incremental
+apply_clock_balance $insertions BUFx12_ASAP7_75t_L
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+route_afresh "after the clock balance"
+report_clock_latency -clocks {clk}
+
 # repair on global-route parasitics
 # Setup reads worse on routed wires than on the placement estimate, so the last misses are
-# repaired here and their nets routed again incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 0
+# repaired here, in rounds, each judged on a fresh route.
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 20
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    route_afresh "after repair round $round at global route"
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0} {
+        break
+    }
+}
 
 # Hold is not repaired here. Hold repair on global-route parasitics made no progress in 20 minutes
 # on 1,330 endpoints (run route-1), so the misses that routing leaves go to the ECO stage, which
 # repairs them on extracted parasitics.
-detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-report_corner_slack "after repair at global route"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_clock_latency -clocks {clk}
 report_hold_buffers
 
 save_stage global_route
