@@ -60,3 +60,39 @@ Not run
 
 Detailed routing, fill, the GDS, the ECO stage, the hand-off views and every sign-off check that needs a
 routed database.
+
+Second pass: placement on M2 wires, and a fresh route against an incremental one
+=================================================================================
+
+Commits 8b91438 and a2d0e6d moved the two worst paths of run ``route-1`` into the RTL: the coder takes the
+token into a register slice of its own, and the compare pipes hold the funnel's byte shift one-hot. Bench,
+mutants (26 of 30, 19 of 20) and coverage passed on the new RTL.
+
+Calibration on the tree of run ``cts-2``, before any new run: the platform's average wire estimate read setup
+at -5.0 ps and TNS -5 ps, global-route parasitics read -387.3 ps and -240 ns, and the estimate on M2's
+resistance and capacitance read -185.4 ps and -38.3 ns (M3: -3.6 ps). The token crossing's wire had 13.5 fF
+estimated and 25.7 fF at global route. Placement and the tree's repair have estimated signal wires on M2
+since (commit 8ca1931).
+
+Run ``place-2`` (commit 08c93fc): timing-driven placement was tried first, but placement continues from the
+scan stage's, below every reweighting overflow, so it ran a full design repair at once that had not ended
+after 20 minutes. Placement stayed wirelength and routability driven, and repair on the M2 estimate ended at
+WNS -29.1 ps and TNS -165 ps, utilization 51.7%. Run ``cts-3``: setup -11.6 ps on the M2 estimate, hold +14.5
+ps (SS) and -16.0 ps on one endpoint (FF), hold buffers 2.05% of cell area, SLVT 8.48% of cells.
+Level balancing (``-balance_levels``) left the ``clk`` skew at 365 ps.
+
+Run ``route-2`` (the route stage of commit 08c93fc), with no overflow::
+
+    slack at global route, slow: setup WNS -332.2 ps TNS -57564.7 ps, hold WNS -79.4 ps TNS -1597.6 ps
+    slack after repair at global route, slow: setup WNS -365.2 ps TNS -70347.4 ps, hold WNS -136.6 ps TNS -8076.0 ps
+    stopped at global route: setup WNS -365.2 ps is beyond -62.0 ps
+
+Repair ended believing setup met, and the incremental reroute then read -365 ps. A fresh global route of the
+same repaired netlist, in a session of its own, read -140.2 ps, with 25 endpoints beyond -60 ps, most of them
+the match units' slot registers. The worst path before repair ran from group mux 0 to group mux 2: one trunk
+branch had a delay buffer whose wire took 102 ps at global route, and launch arrived 119 ps after capture,
+where the four groups' mean arrivals lay within 34 ps of each other on the tree's estimated clock wires.
+
+Since then the global route stage judges each step on a fresh route, balances the group muxes and clock
+gates again on global-route parasitics (``flow/clock_balance.tcl``), and repairs in two rounds (commit
+5a9cc18).
