@@ -130,3 +130,33 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``gatesim.rst``
+   * - place-2
+     - 08c93fc
+     - global placement, M2 wire estimate
+     - -29.1
+     - -164.8
+     - not judged
+     - not routed
+     - not routed
+     - 
+     - ``route.rst``
+   * - cts-3
+     - 08c93fc
+     - clock tree with repair, M2 wire estimate
+     - -11.6
+     - -38.8
+     - -16.0
+     - not routed
+     - not routed
+     - 8,562
+     - ``route.rst``
+   * - route-2
+     - 08c93fc
+     - global route, incremental reroute after repair
+     - -365.2 (fresh route: -140.2)
+     - -70,347
+     - -150.4
+     - 0
+     - not routed
+     - 
+     - ``route.rst``
