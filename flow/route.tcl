@@ -39,11 +39,11 @@ report_checks -path_delay min -group_path_count 5 -format end
 # The tree was balanced on estimated clock wires. On routed ones the groups and the gated branches
 # drift apart (362 ps of clk skew at global route in run route-2, 119 ps of it on one worst path), so
 # they are balanced again here on global-route parasitics (flow/clock_balance.tcl).
+# The buffers go in outside incremental routing, since inserting a buffer there crashed in the
+# legaliser (run route-3), and the fresh route after them routes their nets.
 set insertions [balance_clock BUFx12_ASAP7_75t_L 27.0 15.0 -global_routing]
-global_route -start_incremental
 apply_clock_balance $insertions BUFx12_ASAP7_75t_L
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
 route_afresh "after the clock balance"
 report_clock_latency -clocks {clk}
 
