@@ -75,7 +75,11 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make ir            # IR estimate on the grid
     make picture       # runs/place.png from the placed database
     make checks        # SLVT share, hold buffers, scan shift, four-state reset and BIST netlist simulations
-    make cts route final eco views   # the stages after placement
+    make cts           # clock tree and repair
+    make global-route  # global route, clock balance and repair on global-route parasitics
+    make route         # detailed routing, behind the setup gate (ROUTE_SETUP_LIMIT moves it)
+    make final eco views   # fill and GDS, the ECO on extracted parasitics, the hand-off views
+    make signoff       # everything from a clean checkout, the project's checks, and signoff's whole run
 
 `BUILD=build/NAME` moves a flow run to another folder. Every stage reruns when the content of its inputs
 changes. `build` may be a link to a cache folder.
