@@ -57,18 +57,27 @@ proc mean_arrival {pins} {
 
 # one buffer ahead of a load pin, placed at the pin
 set ::clock_balance_count 0
+
+# A chain of buffers ahead of a load pin, made in the database, at the pin's cell. The resizer's
+# insert_buffer crashed in the legaliser on global-route parasitics (run route-3), so the chain is
+# built by hand and legalised by the caller.
 proc delay_ahead {iterm count cell} {
     set block [ord::get_db_block]
-    set inst [$iterm getInst]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns [$box xMin]]
-    set y [ord::dbu_to_microns [$box yMin]]
+    set master [[ord::get_db] findMaster $cell]
+    set box [[$iterm getInst] getBBox]
     for {set i 0} {$i < $count} {incr i} {
         set name clock_balance_$::clock_balance_count
         incr ::clock_balance_count
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
-            -buffer_name $name -net_name ${name}_net
+        set source [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
     }
 }
 

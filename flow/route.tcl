@@ -43,6 +43,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # legaliser (run route-3), and the fresh route after them routes their nets.
 set insertions [balance_clock BUFx12_ASAP7_75t_L 27.0 15.0 -global_routing]
 apply_clock_balance $insertions BUFx12_ASAP7_75t_L
+global_connect
 detailed_placement
 route_afresh "after the clock balance"
 report_clock_latency -clocks {clk}
