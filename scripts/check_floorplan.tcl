@@ -159,29 +159,44 @@ foreach {instance band side orientation} $macro_table {
 if {$signal_layers ne {M2 M7}} {
     fail "signal layers are $signal_layers, not M2 to M7"
 }
-set wire_shapes 0
+# Each routed signal net is decoded point by point. A wire that enters the keep-out in the die's
+# northeast corner must end inside it, so a point inside finds every such wire.
+set wire_points 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[$shape isVia]} {
-                continue
-            }
-            incr wire_shapes
-            if {[[$shape getTechLayer] getName] in {M1 M8 M9}} {
-                fail "signal net [$net getName] has a wire on [[$shape getTechLayer] getName]"
-            }
-            # the keep-out holds no signal wire
-            if {[$shape xMax] > [$keepout xMin] && [$shape yMax] > [$keepout yMin]} {
-                fail "signal net [$net getName] has a wire in the keep-out"
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    set reported 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        incr wire_points
+        set layer [[$decoder getLayer] getName]
+        lassign [$decoder getPoint] x y
+        if {$reported} {
+            continue
+        }
+        if {$layer in {M1 M8 M9}} {
+            fail "signal net [$net getName] has a wire on $layer"
+            set reported 1
+        } elseif {$x > [$keepout xMin] && $y > [$keepout yMin]} {
+            fail "signal net [$net getName] has a wire in the keep-out"
+            set reported 1
         }
     }
 }
-puts "signal wire shapes checked for layers and the keep-out: $wire_shapes"
+puts "signal wire points checked for layers and the keep-out: $wire_points"
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
