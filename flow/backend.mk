@@ -1,6 +1,6 @@
 CTS_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/cts.tcl constraints/lze_flow.sdc
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/clock_balance.tcl flow/route.tcl \
-	constraints/lze_flow.sdc
+	flow/route_repair.tcl constraints/lze_flow.sdc
 ROUTE_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/detail.tcl constraints/lze_flow.sdc
 FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/backend.mk
 ECO_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/eco.tcl constraints/lze_flow.sdc
@@ -28,7 +28,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs $(BUILD)/cts.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)
-	@grep -E '^(slack|overflow|global route saved)' $(BUILD)/route.log
+	$(OPENROAD) flow/route_repair.tcl > $(BUILD)/route_repair.log 2>&1 || (tail -20 $(BUILD)/route_repair.log; false)
+	@grep -E '^(slack|overflow|clock balance|global route saved)' $(BUILD)/route.log $(BUILD)/route_repair.log
 
 # ROUTE_SETUP_LIMIT moves the setup gate of detailed routing (default -62 ps), for a run whose
 # record gives the reason.

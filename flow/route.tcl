@@ -45,34 +45,10 @@ set insertions [balance_clock BUFx12_ASAP7_75t_L 27.0 15.0 -global_routing]
 apply_clock_balance $insertions BUFx12_ASAP7_75t_L
 global_connect
 detailed_placement
-route_afresh "after the clock balance"
-report_clock_latency -clocks {clk}
-
-# repair on global-route parasitics
-# Setup reads worse on routed wires than on the placement estimate, so the last misses are
-# repaired here, in rounds, each judged on a fresh route.
-for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 20
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_report
-    route_afresh "after repair round $round at global route"
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0} {
-        break
-    }
-}
-
-# Hold is not repaired here. Hold repair on global-route parasitics made no progress in 20 minutes
-# on 1,330 endpoints (run route-1), so the misses that routing leaves go to the ECO stage, which
-# repairs them on extracted parasitics.
 check_placement -verbose
-global_connect
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
-report_clock_latency -clocks {clk}
-report_hold_buffers
 
-save_stage global_route
+# Repair goes on in a session of its own (flow/route_repair.tcl): after the database edits above,
+# global_route -start_incremental stopped with EST-0104, an inconsistent parasitics state (run
+# route-4).
+save_stage clock_balanced
 
-# The setup at global route decides whether detailed routing starts (flow/detail.tcl).
-puts "global route saved: setup WNS [picoseconds [sta::worst_slack_scene [sta::find_scene slow] max]] ps"
