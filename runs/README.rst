@@ -160,3 +160,23 @@ typical-only fakeram views, so every timing figure is an estimate.
      - not routed
      - 
      - ``route.rst``
+   * - route-3, route-4
+     - 5a9cc18 and after
+     - stopped in the clock balance (crash, then EST-0104)
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - ``route.rst``
+   * - route-5
+     - 3-pass global route stage (``flow/route_repair.tcl``)
+     - global route, clock balance, two repair rounds
+     - -133.8
+     - -4,869
+     - -155.7
+     - 0
+     - routing started
+     - 
+     - ``route.rst``

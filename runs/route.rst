@@ -129,7 +129,7 @@ The same clock tree as run ``route-2`` (run ``cts-3``) went through the new glob
 The balance took 104 ps off the worst setup path and 6 ns off TNS, and halved the fast corner's hold TNS.
 Each repair round, judged on a fresh route, cut setup TNS by about two thirds. The worst endpoints left are
 the history banks' write data pins (``u_history0`` to ``u_history3``, ``wd_in``, down to -133.8 ps), the match
-unit's result FIFO and one token FIFO output register. Setup hold at the slow corner fell to -155.7 ps on a few
+unit's result FIFO and one token FIFO output register. Hold at the slow corner fell to -155.7 ps on a few
 endpoints, where the delayed groups now capture paths from the others.
 
 Detailed routing was started from this database with the gate moved to -140 ps (``make route
