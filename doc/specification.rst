@@ -495,9 +495,20 @@ the typical-only fakeram views.
      - 
 
 The ``clk`` tree spreads from 213 ps at the clock pin of ``u_literal0`` to 579 ps at the window registers of the
-compare pipes. Repair absorbs this skew on placement parasitics, but it will cost setup once the wires are routed,
-so the gated branches of the compare pipes are still to be balanced. The tree has not been routed, and hold in
-shift and capture, the paths between ``tclk`` and ``tclk_phase2`` included, has not been signed off.
+compare pipes. The tree builder balances the tree below each group mux and each clock gate on its own, on
+estimated clock wires. On that estimate the four groups' mean arrivals lay within 34 ps of each other (tree of
+run ``cts-3``), but on global-route parasitics group 1 arrived at 603.5 ps and group 3 at 498.9 ps (run
+``route-5``). Because scan assigns flops to groups by place, the groups share the logic of every unit, and such
+an offset lands on many paths.
+
+The global route stage therefore balances the tree again on global-route parasitics
+(``flow/clock_balance.tcl``). With ``test_mode`` and ``scan_en`` held low, it measures the functional clock's
+arrival at every register. It brings each clock gate's registers to the mean of its group's free registers, and
+each group, with its gated registers counted at their new arrival, to the latest group. Each step is a
+buffer of the tree ahead of the gate's clock pin or the group mux's functional input. In run ``route-5`` this
+took 29 buffers and moved setup from -332.2 to -227.6 ps at global route before repair. Hold in shift and
+capture, the paths between ``tclk`` and ``tclk_phase2`` included, is judged by the sign-off run on the final
+database.
 
 Test
 ----
