@@ -8,6 +8,8 @@ import klayout.lay as lay
 def_file = sys.argv[1]
 png_file = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+# "routed" shows the signal layers M2 to M7 as well
+routed = len(sys.argv) > 4 and sys.argv[4] == "routed"
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -28,10 +30,14 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 
-# the cell and macro outlines carry the picture, routing would only cover it
+# the cell and macro outlines carry the placed picture; a routed one adds the signal layers
+signal = ("M2", "M3", "M4", "M5", "M6", "M7")
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = ("OUTLINE" in name.upper()) or name.startswith("M8") or name.startswith("M9")
+    shown = ("OUTLINE" in name.upper()) or name.startswith("M8") or name.startswith("M9")
+    if routed and name.startswith(signal) and "OUTLINE" not in name.upper():
+        shown = True
+    layer.visible = shown
 view.zoom_fit()
 
 height = int(width * 0.7)
