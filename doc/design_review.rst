@@ -7,9 +7,10 @@ Findings O1 to O5 concern ordinary operation, E1 to E5 limits, errors and mode c
 Cases C1 to C6 came from a later reading of the plan and were handled the same way.
 
 Bench runs are named by their plusargs, model cases by their names in ``tests/cases``, model tests by their
-function names in ``model/test_model.py``, and the project's checks by script path. Checks marked as the later
-full pass need a routed database, which has not been built yet. The scan shift simulation and the four-state
-reset run are run by ``make checks`` and pass on the current databases.
+function names in ``model/test_model.py``, and the project's checks by script path. The sign-off checks on a
+routed database come from run ``signoff-1``, the first whole sign-off run, on the routed and filled database
+before the ECO (run record First full pass). The scan shift simulation and the four-state reset run are run by
+``make checks`` and pass on the current databases.
 
 .. list-table::
    :header-rows: 1
@@ -95,20 +96,23 @@ reset run are run by ``make checks`` and pass on the current databases.
        and hops with 20 to 30 ps of slack meet 25 to 84 ps of branch skew after routing.
      - The flow repairs with one SDC that leaves ``scan_en`` and ``test_mode`` free, and sign-off reads an SDC
        for each mode. Chains follow the gate branches, and shift hold buffers go on scan-in nets only.
-     - Sign-off hold in shift at FF on a routed database (later full pass, not run yet)
+     - Sign-off hold in shift at FF on a routed database: run ``signoff-1``, not met (-68.3 ps, 266 endpoints,
+       scan-in pins; the ECO's hold repair has not yet completed on a routed database)
    * - E5
      - minor
      - The ``pclk`` registers have their own tree. In shift and capture, hops and crossings between the ``pclk``
        and ``clk`` trees fail hold by about 100 ps.
      - Hold buffers on crossing and scan-in nets, and a lockup latch where a chain changes tree.
-     - Sign-off hold in shift and capture at FF on a routed database (later full pass, not run yet)
+     - Sign-off hold in shift and capture at FF on a routed database: run ``signoff-1``, not met (shift -68.3
+       ps, capture -99.3 ps at FF; output hold of ``apb_prdata`` in shift -93.3 ps at FF)
    * - B1
      - serious
      - In capture every register ran on ``tclk`` (2.5 ns), so an APB input with 4.5 ns of external delay had
        less than -2 ns of slack, and a 45% budget would have eased the 4.5 ns requirement.
      - In capture the ``pclk`` registers run on the phase clock of their group. The APB budget stays 4.5 ns in
        func and capture, and the phase clocks are defined in capture.
-     - Sign-off setup in capture with the capture SDC on a routed database (later full pass, not run yet)
+     - Sign-off setup in capture with the capture SDC on a routed database: run ``signoff-1``, met at SS, TT
+       and FF
    * - B2
      - serious
      - A 128-flop lookahead line behind one clock gate straddles a group edge. The gate takes one group's clock,

@@ -180,3 +180,33 @@ typical-only fakeram views, so every timing figure is an estimate.
      - routing started
      - 
      - ``route.rst``
+   * - route-5 detailed
+     - 3-pass global route stage, gate at -140 ps
+     - detailed route, fill, GDS
+     - -152.6 (extracted)
+     - -9,195
+     - -235.1 (SS, extracted)
+     - 0
+     - 5 (M4, at stacked macros)
+     - 8,915 with taps
+     - ``full_pass.rst``
+   * - eco-1
+     - same
+     - ECO repairs; routing killed for memory
+     - -33.4 (repair's own view)
+     - 
+     - -125.1 (repair's own view)
+     - 
+     - not finished
+     - 
+     - ``full_pass.rst``
+   * - signoff-1
+     - same, finished database before the ECO
+     - whole sign-off run, every mode and corner
+     - -152.6
+     - -9,195
+     - -172.6
+     - 0
+     - 5
+     - 8,679 without taps
+     - ``full_pass.rst``

@@ -6,57 +6,66 @@ ended by the end-of-stream marker) on a 64-bit AXI4-Stream, which a standard LZM
 dictionary accepts. The block is one flat level, `lze`, in ASAP7 at 800 MHz, with 12 SRAM macros, full scan
 with staggered shift on four phase clocks, and memory BIST. The design is not signed off yet.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-The placed layout of run `place-282x188` (see the table of runs): the macro columns of the floorplan bands
-(chain links, history, probabilities, output FIFO) hatched, the standard cells in green, the M8 and M9 power
-pairs through the bump rows and columns, and the keep-out at the northeast corner.
+The routed and filled layout of run `route-5` (see the table of runs): the macro columns of the floorplan
+bands (chain links, history, probabilities, output FIFO), the cells and fill in green, the signal layers M2
+to M7, the M8 and M9 power pairs, and the keep-out at the northeast corner.
 
 ## Targets
 
-Measured figures name the run that gave them. Runs are listed in `runs/README.rst`.
+Measured figures name the run that gave them. Runs are listed in `runs/README.rst`; the first full pass is in
+`runs/full_pass.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | signoff bench, `+test=incompressible` |
-| compressible workload | recorded | 8.677 cycles a byte | signoff bench, `+test=workload` |
+| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-1` (bench, goals) |
+| compressible workload | recorded | 8.675 cycles a byte | `signoff-1` (bench) |
 | streams decoded by liblzma | every case | every case | `make model-test` |
-| bench, mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `function` (CI) |
-| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | signoff coverage |
-| placed setup, func, SS, 5% OCV, 35 ps uncertainty | WNS no worse than -62 ps | -32.0 ps (TNS -116 ps) | `place-ci` |
-| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 51.3% at placement | `place-ci` |
-| SLVT share of cells | at most 25% | 11.6% at placement | `place-ci` |
-| static IR drop at the IR load, SS | within 3% per rail | VDD 5.72%, VSS 3.90% (estimate on the grid at 100 mW, not met) | `make ir`, commit of this README |
-| scan groups and chains | balanced within 5% | 16 chains of 508 or 509 flops, four groups of 2,034 | `place-282x188` |
-| setup and hold after the clock tree, flow SDC, SS and FF | no negative slack | setup -5.0 ps, hold +10.1 ps (SS) and +6.3 ps (FF) | `cts-2` |
-| setup at global route, flow SDC, SS | nearly met before detailed routing | -334 ps, so detailed routing was not started | `route-1` |
-| routing overflow | none | none at global route | `route-1` |
-| setup and hold in func, shift and capture at SS and FF, routed | no negative slack | not run | |
-| hold buffers | under 8% of cell area | 2.46% after the clock tree | `cts-2` |
+| bench, mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff-1` |
+| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-1`, `function` (CI) |
+| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-1` (gatesim) |
+| final netlist against synthesis | proved equal | proved | `signoff-1` (equiv) |
+| final netlist against the RTL | proved equal | not met: 3,675 of 7,987 registers differ, cause open | `signoff-1` (rtl) |
+| setup, func, SS, routed | no negative slack | -152.6 ps, 274 endpoints (TNS -9.2 ns) | `signoff-1` |
+| hold, all modes and corners, routed | no negative slack | not met: worst -172.6 ps (capture, SS); ECO not finished | `signoff-1` |
+| slew, capacitance | Liberty's and the SDC's limits | 349 pins over 0.32 ns at SS, one net at 25.4 fF | `signoff-1` |
+| clock slew, port skew | sign-off's limits | 60 clock pins over 60 ps at TT; port skew 67 ps in func | `signoff-1` |
+| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.7% | `route-5`, `scripts/area_report.tcl` |
+| SLVT share of cells | at most 25% | 8.48% after the tree | `cts-3`, `make checks` |
+| hold buffers | under 8% of cell area | 1.97% after global route | `route-5` |
+| static IR drop at the workload's power, SS | within 3% per rail | VDD 2.85%, VSS 1.15% at 43.96 mW | `signoff-1` (ir, power) |
+| static IR drop at the IR load (1.25 x workload or shift) | within 3% per rail | not computed at the IR load; the grid estimate at 100 mW read VDD 5.72% | `make ir` |
+| scan groups and chains | balanced within 5% | 16 chains of 513 or 514 flops, four groups of 2,052 or 2,053 | `place-2`, `make check` |
+| routing overflow | none | none at every global route | `route-5` |
+| DRC, LVS (pins and nets), antennas | clean | DRC and LVS pass; 5 M4 spacing violations at stacked macros in routing; the kit has no antenna rules | `signoff-1` |
 | scan shift simulation of the stitched netlist | every chain shifts, each group on its own phase | passes, from every start of the phase counter | `make checks` |
 | BIST on the synthesised netlist, one background | correct status for every macro | passes, clean and with a fault in each macro | `make checks` |
 | four-state reset simulation (Icarus) | no unknown control output | passes | `make checks` |
-| bench on the synthesised and the placed netlist | every run passes | 24 of 24 | `gatesim-pre3` |
-| DRC, LVS, antennas | clean | not run | |
 
 ## What is closed and what is open
 
-The figures come from the runs that the table names, at the commits that `runs/README.rst` gives for them. The
-latest, `place-ci`, is the placement that CI makes at commit e9bdcd2.
-
 Closed: the specification, the reference model and its cases, the full RTL with three compare lanes, the
-self-checking bench (12 runs), `signoff run --only lock,design,bench,mutants,coverage`, the constraints of the
-three modes and of the flow, synthesis, floorplan, power grid, scan insertion in four groups of four chains,
-global placement with timing repair, signoff's early run on the placed database, the project's own checks
-(`make checks`), and a clock tree with setup and hold repaired on placement parasitics.
+self-checking bench (12 runs), mutants and coverage (both in CI), the constraints of the three modes and of the
+flow, and every stage to GDS as a make target: synthesis, floorplan, power grid, scan insertion in four groups of
+four chains, placement, clock tree, global route with the clock balance and repair, detailed route and fill.
+The first whole sign-off run (`signoff-1`) ran on the routed and filled database in every mode and at every
+corner: 23 checks pass. The design is flat, so the check of flat timing across a hierarchy does not apply.
 
-Open: setup at global route (-334 ps in run `route-1`, from the token crossing into the coder band, the
-compare funnel's shift-select fan-out and 366 ps of `clk` skew between groups), and so detailed routing, GDS,
-the ECO stage, hand-off views and a whole sign-off run; and the IR drop target, since the estimate on the grid
-exceeds 3%. The stages after placement exist as scripts (`flow/cts.tcl`, `flow/route.tcl`,
-`flow/finish.tcl`, `flow/eco.tcl`, `flow/views.tcl`). Each miss of a whole run will stand in `signoff/pending`
-with its figure. The design is flat, so the check of flat timing across a hierarchy does not apply. The outline
-is an estimate until RTL freeze, which has not been declared.
+RTL freeze is declared at commit a2d0e6d, the last RTL change (the one-hot funnel offset of the compare pipes,
+after the token slice of commit 8b91438). The open `rtl` item may reopen it, since its cause is not known yet.
+The outline stays at 282 x 188 um: 53% at 1.5:1 from the routed area gives 280.5 x 188.1 um
+(`runs/full_pass.rst`).
+
+Open, each with its figure in `signoff/pending`: the `rtl` comparison; setup at -152.6 ps at the history
+banks' write data; hold in every mode; slew, capacitance, clock slew and port skew; 5 M4 spacing violations
+where macros are stacked without a gap; and the record of sign-off figures. The ECO stage ran its repairs
+(setup to -33.4 ps on its own view, 220 hold buffers) but its routing was killed for memory beside the
+sign-off run, so it has to run again alone, and the hand-off views, which are written from its database, have
+not been written. `make signoff` builds every stage from a clean checkout and runs the project's checks and
+the whole sign-off run; it has not been run from a clean checkout yet, and with these misses it ends in
+failure. The IR drop at the IR load of the specification (1.25 times the larger of workload and shift power)
+has not been computed.
 
 ## Tools
 
