@@ -11,10 +11,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # load
-# Until a workload run gives activity, the load is the plan's upper estimate of 80 mW times the
-# factor of 1.25. Each memory draws its own figure and the cells share the rest by area.
+# The load is a power times the factor of 1.25: IR_POWER_MW when given (the larger of the workload's
+# and shift's power), else the plan's upper estimate of 80 mW. Each memory draws its own figure and
+# the cells share the rest by area.
 set load_factor 1.25
-set estimate_mw 80.0
+set estimate_mw [expr {[info exists ::env(IR_POWER_MW)] ? $::env(IR_POWER_MW) : 80.0}]
 set memory_mw {fakeram_256x64 1.5 fakeregfile_64x64 1.5 fakeram7_2048x39 2.5 fakeram7_256x256 4.0}
 
 set block [ord::get_db_block]

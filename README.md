@@ -35,7 +35,7 @@ Measured figures name the run that gave them. Runs are listed in `runs/README.rs
 | SLVT share of cells | at most 25% | 8.48% after the tree | `cts-3`, `make checks` |
 | hold buffers | under 8% of cell area | 1.97% after global route | `route-5` |
 | static IR drop at the workload's power, SS | within 3% per rail | VDD 2.85%, VSS 1.15% at 43.96 mW | `signoff-1` (ir, power) |
-| static IR drop at the IR load (1.25 x workload or shift) | within 3% per rail | not computed at the IR load; the grid estimate at 100 mW read VDD 5.72% | `make ir` |
+| static IR drop at the IR load (1.25 x workload or shift) | within 3% per rail | not met: 3.55% on both rails at 55.0 mW (1.25 x the workload; shift power not measured yet) | `make ir IR_POWER_MW=43.963`, grid estimate |
 | scan groups and chains | balanced within 5% | 16 chains of 513 or 514 flops, four groups of 2,052 or 2,053 | `place-2`, `make check` |
 | routing overflow | none | none at every global route | `route-5` |
 | DRC, LVS (pins and nets), antennas | clean | DRC and LVS pass; 5 M4 spacing violations at stacked macros in routing; the kit has no antenna rules | `signoff-1` |
@@ -64,8 +64,13 @@ where macros are stacked without a gap; and the record of sign-off figures. The 
 sign-off run, so it has to run again alone, and the hand-off views, which are written from its database, have
 not been written. `make signoff` builds every stage from a clean checkout and runs the project's checks and
 the whole sign-off run; it has not been run from a clean checkout yet, and with these misses it ends in
-failure. The IR drop at the IR load of the specification (1.25 times the larger of workload and shift power)
-has not been computed.
+failure.
+
+Sign-off's `ir` check judges the drop at the workload's power and has no setting for the specification's IR
+load (1.25 times the larger of the workload's and shift's power), so it passes at 43.96 mW while the load is
+higher. That item stays open in `signoff/pending` with a reason starting 'tool:', and the project's own grid
+estimate stands in: `make ir IR_POWER_MW=43.963` reads 3.55% on both rails at 55.0 mW, over the 3% target, and
+shift power has not been measured yet.
 
 ## Tools
 
