@@ -73,8 +73,11 @@ of the cell area. The stage marked 7,132 nets as touched and destroyed the wires
 
 The ECO's detailed routing was then killed by the system at 20% of its first pass, at 31.6 GB, with the
 sign-off run taking memory beside it. No ECO database exists, so the whole sign-off run below is on the
-finished database before the ECO, and the hold and slew misses that the ECO was to repair stand in it. The
-ECO has to run again alone.
+finished database before the ECO, and the hold and slew misses that the ECO was to repair stand in it.
+
+A second ECO run, alone, repeated the same repairs (the same slack before them, 7,132 touched nets) and reached
+10% of its router's first pass after 25 minutes. It was stopped there, so that no run was left going when the
+work landed. The ECO has to run again alone, with about 45 minutes for its routing.
 
 Whole sign-off run
 ------------------
