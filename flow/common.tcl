@@ -56,3 +56,15 @@ proc save_stage {name} {
     global build_dir
     write_db [file join $build_dir $name.odb]
 }
+
+# routing resources
+# M2 carries most cell pins. With an adjustment of 0.25 on every layer, 87% of the router's
+# 21,271 violations after its first pass lay on M2 and M3, and its first two passes took 40
+# minutes (run signoff-1), so global routing leaves more room on those two layers.
+proc set_routing_resources {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.25
+}

@@ -7,8 +7,7 @@ read_sdc [file join $project_root constraints lze_flow.sdc]
 set_thread_count 8
 
 # layers, as at global route
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_routing_resources
 
 # guides of the repaired netlist
 # The database keeps no routing guides, so the repaired netlist is routed globally again.
@@ -38,6 +37,9 @@ repair_antennas -iterations 3
 check_antennas -report_file [file join $build_dir route_antennas.rpt]
 
 # detailed route
+# The router runs alone on 12 threads, and its memory (32 GB at its peak on 8 threads in run
+# signoff-1) leaves no room for another routing run beside it.
+set_thread_count 12
 set drc_report [file join $build_dir route_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set violations 0

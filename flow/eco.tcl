@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc [file join $project_root constraints lze_flow.sdc]
 set_thread_count 8
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_routing_resources
 set block [ord::get_db_block]
 
 # extracted parasitics

@@ -63,6 +63,11 @@ foreach {band kind size} $bands {
 }
 
 # macros
+# Stacked macros stand 0.192 um (four M4 tracks) apart. Flush, the lowest pin of the upper macro
+# (rd_out[0], 0.048 um above its edge) lay too near the obstruction of the macro below, and the
+# router left an M4 spacing violation at each such edge (five in run signoff-1). The gap is under
+# a row's height, so it holds no cell.
+set stack_gap 0.192
 foreach {instance band side orientation} $macro_table {
     set inst [$block findInst $instance]
     set master [$inst getMaster]
@@ -74,7 +79,7 @@ foreach {instance band side orientation} $macro_table {
     set x [expr {$side eq "west" ? $band_left($band) : $core_right - $width}]
     set y $stack_top($band)
     place_macro -macro_name $instance -location [list $x $y] -orientation $orientation
-    set stack_top($band) [expr {$y + $height}]
+    set stack_top($band) [expr {$y + $height + $stack_gap}]
 }
 
 # keep-out

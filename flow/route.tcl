@@ -10,8 +10,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 
 # layers
 # M8 and M9 carry only the power grid, and M1 only the cells' own pins.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_routing_resources
 
 # global route
 # A run with overflow stops here with the congestion report, since detailed routing from

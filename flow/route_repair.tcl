@@ -6,8 +6,7 @@ set ::clock_tree_built 1
 read_sdc [file join $project_root constraints lze_flow.sdc]
 set_thread_count 8
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_routing_resources
 
 # Every judgement is made on a fresh global route, as in flow/route.tcl.
 set congestion_report [file join $build_dir route_congestion.rpt]
@@ -29,15 +28,20 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 
 # repair on global-route parasitics
 # Setup reads worse on routed wires than on the placement estimate, so the last misses are
-# repaired here, in rounds, each judged on a fresh route.
-for {set round 1} {$round <= 2} {incr round} {
+# repaired here, in rounds, each judged on a fresh route. Each of the two rounds of run route-5
+# gained about 47 ps and the second still ended at -133.8 ps, so up to four rounds run, until
+# setup is met or a round gains under 5 ps.
+set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
+for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 20
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
     route_afresh "after repair round $round at global route"
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0} {
+    set setup_before $setup_worst
+    set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
+    if {$setup_worst >= 0.0 || [picoseconds [expr {$setup_worst - $setup_before}]] < 5.0} {
         break
     }
 }
