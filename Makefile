@@ -80,7 +80,7 @@ clean:
 # continuous integration
 # The model test, the bench with its mutants and coverage on the RTL, the flow through placement, the floorplan
 # and scan check, and signoff's early run on the placed database.
-.PHONY: test model-test function early picture
+.PHONY: test model-test function early picture congestion
 
 test: model-test function check early
 
@@ -92,6 +92,9 @@ function:
 
 early: $(BUILD)/place.odb
 	signoff run signoff/lze.toml --early $(BUILD)/place.odb
+
+congestion: $(BUILD)/global_route.odb
+	python3 scripts/congestion_map.py $(BUILD)/global_route.odb runs/congestion.png 900
 
 picture: $(BUILD)/place.odb
 	$(OPENROAD) scripts/write_def.tcl > $(BUILD)/def.log 2>&1 || (tail -5 $(BUILD)/def.log; false)
