@@ -669,7 +669,7 @@ LEF sizes by query.
      - 16.72
      - 161.870
      - ``u_history2``, ``u_history3`` (R0, pins west), then ``u_probs0``, ``u_probs1`` (MY, pins east), all four
-       abutted from the south
+       stacked from the south
    * - coder
      - 32.238
      - 178.590
@@ -689,9 +689,12 @@ query from a Tcl table, flush with the south edge of the core unless stated, wit
 that they serve, and are fixed. The chain macros are 166.6 um tall and reach y = 168.76 um, so the core must
 stay at least 170 um high.
 
-Macros either abut or leave a channel of at least 14 um, so that every row gets taps. ``u_heads`` leaves 17.624 um
-to ``u_chain0``. The history B and literal stacks are 168 um tall and reach y = 170.16 um, which leaves a 15.6 um
-strip at the north. ``u_output_fifo`` is placed against the east edge of the core at x = 271.144 um. Taps are placed every 25 um with a 2 um halo around each macro.
+Side by side, macros either abut or leave a channel of at least 14 um, so that every row gets taps. ``u_heads``
+leaves 17.624 um to ``u_chain0``. In a stack, each macro stands 0.192 um (four M4 tracks) above the one below.
+Flush, the lowest read data pin of the upper macro lay 0.048 um from the obstruction of the lower one and could not
+be routed on M4 without a spacing violation. The gap is lower than a row, so it holds no cell and needs no tap.
+The history B stack is 168.576 um tall and reaches y = 170.736 um, and the literal stack reaches y = 170.352 um,
+which leaves at least 15.0 um at the north. ``u_output_fifo`` is placed against the east edge of the core at x = 271.144 um. Taps are placed every 25 um with a 2 um halo around each macro.
 
 Keep-out
    A 30 by 30 um square at the northeast corner of the die, x from 252 to 282 um and y from 158 to 188 um, holds
