@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flo
 OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
 
 # inputs of each stage, by content
-SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/dont_use.mk constraints/lze_flow.sdc
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl flow/dont_use.mk constraints/lze_flow.sdc
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/floorplan_table.tcl
 PDN_INPUTS := flow/common.tcl flow/pdn.tcl
 SCAN_INPUTS := flow/common.tcl flow/clock_trace.tcl flow/scan.tcl

@@ -7,6 +7,7 @@ export DESIGN_NICKNAME = lze
 # sources
 export VERILOG_FILES ?= $(shell python3 $(PROJECT_ROOT)/scripts/rtl_files.py $(PROJECT_ROOT))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lze_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
