@@ -5,8 +5,9 @@ CHECK_PLACE ?= $(BUILD)/place.odb
 CHECK_CTS ?= $(BUILD)/cts.odb
 CHECK_SYNTH ?= $(BUILD)/synth/lze.v
 CHECK_WORK ?= build/checks
+SHIFT_POWER_DB ?= $(BUILD)/final/lze.odb
 
-.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist
+.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist shift-power
 
 checks:
 	@mkdir -p $(CHECK_WORK); status=0; \
@@ -30,3 +31,6 @@ four-state:
 
 bist-netlist:
 	@tests/netlist/bist_netlist.sh $(CHECK_SYNTH) $(CHECK_WORK)/bist
+
+shift-power:
+	@tests/netlist/shift_power.sh $(SHIFT_POWER_DB) $(CHECK_WORK)/shift_power
