@@ -10,18 +10,23 @@ set_routing_resources
 set block [ord::get_db_block]
 
 # extracted parasitics
+# Extraction drops the router's patches from the wires in memory (36,275 in the first 20,000 nets
+# of run signoff-1's database, none after it), and the ECO's router then met over a million
+# violations (run eco-2). The parasitics before the edits therefore come from a session of their
+# own, and those after them are extracted once the database is written.
 # The kit has one set of extraction rules, so both corners read the same file.
-proc annotate {name} {
-    global build_dir platform_dir
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    set spef [file join $build_dir $name.spef]
-    write_spef $spef
+proc read_extracted {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
 }
 
-annotate eco_before
+set spef_before [file join $build_dir eco_before.spef]
+set ::env(LZE_EXTRACT_DB) [file join $build_dir final.odb]
+set ::env(LZE_EXTRACT_SPEF) $spef_before
+exec openroad -no_splash -no_init -exit [file join [file dirname [info script]] extract.tcl] \
+    > [file join $build_dir eco_extract.log] 2>@1
+read_extracted $spef_before
 report_corner_slack "before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
@@ -42,6 +47,10 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 0
+# The platform bars every *xp* cell, the delay cells HB1xp67 to HB4xp67 among them. With plain
+# buffers alone, hold repair stopped at -125.1 ps on the path from scan_in[4] (run eco-1), so the
+# delay cells are allowed for hold repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 12
 report_hold_buffers
 
@@ -125,7 +134,10 @@ write_db [file join $build_dir final lze.odb]
 write_def [file join $build_dir final lze.def]
 
 # reports
-annotate eco_after
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef_after [file join $build_dir eco_after.spef]
+write_spef $spef_after
+read_extracted $spef_after
 report_corner_slack "after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
