@@ -41,6 +41,50 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L}
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -balance_levels -repair_clock_nets
 
+# clock mux clones
+# The tree builder clones a clock gate whose sinks lie far apart. In run clean-1 it cloned the
+# group 3 clock mux, and signoff's rtl check then found the clocks of 638 registers unlike the
+# RTL's (run rtl-3). Each clone's loads therefore go back to the original cell's output, and the
+# clones go.
+set clones {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+        set original [$block findInst $original_name]
+        if {$original eq "NULL"} {
+            error "no original cell for [$inst getName]"
+        }
+        lappend clones [list $inst $original]
+    }
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output net"
+}
+set clone_names [lmap entry $clones {[lindex $entry 0] getName}]
+foreach entry $clones {
+    lassign $entry clone original
+    set clone_net [output_net $clone]
+    set original_net [output_net $original]
+    foreach iterm [$clone_net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $clone_names} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $original_net
+    }
+}
+foreach entry $clones {
+    set clone [lindex $entry 0]
+    set clone_net [output_net $clone]
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+}
+puts "clock cells merged back: [llength $clones]"
+
 # memory clock pins on the register tree
 # Each pin joins the leaf net of its own root, found through the tree's buffers only (never
 # behind a clock gate), whose driver lies nearest the macro's clock pin. The builder's dummy
