@@ -108,9 +108,39 @@ dict for {name net} $touched {
 puts "touched nets: [dict size $touched], wires destroyed: $destroyed"
 
 # route the changes
+# The router can stop with DRT-1231 on a pin beside the edits whose net was not touched (the SI pin
+# of u_packer.m_axis_tdata[61] in run eco-3). The wires of each such pin's net then go as well,
+# and the router starts again.
 global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
 set drc_report [file join $build_dir eco_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set released {}
+for {set attempt 1} {1} {incr attempt} {
+    set router_log ""
+    if {![catch {tee -variable router_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+    if {[llength $pins] == 0 || $attempt == 4} {
+        error "detailed route: $message"
+    }
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed route: $message on $pin, which has no net"
+        }
+        if {$pin in $released} {
+            error "detailed route: $message again on $pin after its wires went"
+        }
+        lappend released $pin
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "router restarts without the wires of [[$iterm getNet] getName] ($pin)"
+    }
+}
 set violations 0
 if {[file exists $drc_report]} {
     set channel [open $drc_report]
