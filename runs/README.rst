@@ -210,3 +210,73 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 5
      - 8,679 without taps
      - ``full_pass.rst``
+   * - eco-2
+     - 3e4d850, finished database of signoff-1
+     - ECO with extraction in the same session; router stopped
+     - -33.4 (repair's own view)
+     - 
+     - -125.1 (repair's own view)
+     - 
+     - 1,086,143 at 30% of the first pass
+     - 
+     - ``second_pass.rst``
+   * - eco-3
+     - 6e3460b, same database
+     - ECO with its own extraction session and delay cells; router stopped with DRT-1231
+     - -33.4 (repair's own view)
+     - 
+     - -28.6 (repair's own view)
+     - 
+     - 1,070 after the second pass
+     - 
+     - ``second_pass.rst``
+   * - eco-4
+     - a588caf, same database
+     - ECO routed, filled, GDS and hand-off views
+     - -176.2 (extracted)
+     - -35,184
+     - -25.4 (SS), -41.8 (FF)
+     - 0
+     - 0 (router)
+     - 8,876 without taps
+     - ``second_pass.rst``
+   * - signoff-2
+     - same, ECO database of eco-4
+     - whole sign-off run, every mode and corner
+     - -349.0
+     - -35,540
+     - -131.3 (output hold, shift)
+     - 0
+     - 5 (M4, at stacked macros)
+     - 8,876 without taps
+     - ``second_pass.rst``
+   * - rtl-3, rtl-4, rtl-5
+     - e516f82 and a588caf, databases of clean-1
+     - signoff's rtl check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``second_pass.rst``
+   * - clean-1
+     - e516f82, empty build folder
+     - make signoff, stopped in repair at global route
+     - -871.4 (global route)
+     - -555,228
+     - -130.8 (after the tree)
+     - 0
+     - 
+     - 
+     - ``second_pass.rst``
+   * - clean-2
+     - a588caf, stages to placement of clean-1
+     - make signoff, stopped after the clock balance
+     - -1,186.2 (global route)
+     - -741,845
+     - -103.7 (after the tree)
+     - 0
+     - 
+     - 
+     - ``second_pass.rst``

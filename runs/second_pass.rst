@@ -94,6 +94,75 @@ database, one corner a session (``flow/views.tcl``): LEF, Liberty at SS, TT and 
 pin order, in 3 minutes. The worst slack in each view's session is -176.2 ps of setup at SS, and -25.4, -33.3
 and -41.8 ps of hold at SS, TT and FF.
 
+Whole sign-off run after the ECO
+--------------------------------
+
+Run ``signoff-2``: ``signoff run signoff/lze.toml`` whole on the database of ``eco-4``, with its GDS streamed
+beside the DEF and the synthesis netlist of ``signoff-1``, in every mode at SS, TT and FF. It took 26 minutes::
+
+    SIGNOFF FAIL lze (not signed off): 23 passed; failed: electrical; open: rtl, routing, slack, clocks,
+    record; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=8876.1 wire_length_um=7.5265e+05 power_mw=44.03 period_ns=1.25
+    setup_slack_ns=-0.34896 hold_slack_ns=-0.13133
+
+``electrical`` failed only because its capacitance miss was gone while a pending row still named it; that row
+has been removed, so every other miss stands on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``signoff-1`` (ps)
+     - ``signoff-2`` (ps)
+     - worst path in ``signoff-2``
+   * - setup, func, SS
+     - -152.6, 274 endpoints
+     - -349.0, 708 endpoints
+     - ``scan_in[4]`` to ``a_shift_hot[0][1]/SI``, through the ECO's delay cells
+   * - hold, func, worst corner
+     - -68.3 (FF)
+     - -17.4 (FF), 4 endpoints
+     - ``fetch_line[7]`` to ``u_history1`` address
+   * - hold, shift, worst corner
+     - -68.3 (FF)
+     - -61.4 (SS), 1 endpoint
+     - ``rst_n`` to ``u_rst_sync.first_stage``
+   * - hold, capture, worst corner
+     - -172.6 (SS)
+     - -38.7 (SS), 3 endpoints; met at FF
+     - ``rst_n`` to ``u_rst_sync.first_stage``
+   * - output hold, shift
+     - -128.9 (SS)
+     - -131.3 (SS), 35 of 125
+     - ``apb_prdata[18]``
+   * - output hold, capture
+     - -75.0 (SS)
+     - -73.9 (SS); met at FF
+     - ``scan_out[11]``
+   * - slew, SS
+     - 349 pins, worst 526
+     - 52 pins, worst 434
+     - group 1 clock mux input
+   * - capacitance
+     - one output, 25.4 fF
+     - met
+     - 
+   * - clock slew, TT
+     - 148, 60 pins
+     - 148, 67 pins
+     - ``u_packer.side_count[61][2]`` clock pin
+   * - port skew, func and capture
+     - 67 and 189
+     - 70.5 and 182.8
+     - ``b_window[0][100]``
+
+Setup met in shift and capture at every corner, and in func at TT and FF. Hold repair with the delay cells
+closed most hold misses, but on the path from ``scan_in[4]``, whose input budget in func is 0.5 ns, the delay
+it added now breaks setup by 349 ps. The flow's constraints time ``scan_in`` against ``tclk`` (2.5 ns), so the
+ECO never saw the func budget. The five
+M4 violations remain, since this database was placed before the stack gap, and ``rtl`` still fails, since it
+was synthesised before the synthesis fix. The IR drop at the workload's power was 2.85%, and the power 44.03 mW.
+
 Shift power and the IR load
 ---------------------------
 
