@@ -19,26 +19,28 @@ Measured figures name the run that gave them. Runs are listed in `runs/README.rs
 
 | target | specification | measured | run |
 |---|---|---|---|
-| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-1` (bench, goals) |
-| compressible workload | recorded | 8.675 cycles a byte | `signoff-1` (bench) |
+| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-2` (bench, goals) |
+| compressible workload | recorded | 8.675 cycles a byte | `signoff-2` (bench) |
 | streams decoded by liblzma | every case | every case | `make model-test` |
-| bench, mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff-1` |
-| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-1`, `function` (CI) |
-| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-1` (gatesim) |
-| final netlist against synthesis | proved equal | proved | `signoff-1` (equiv) |
-| final netlist against the RTL | proved equal | not met: 3,675 of 7,987 registers differ, cause open | `signoff-1` (rtl) |
-| setup, func, SS, routed | no negative slack | -152.6 ps, 274 endpoints (TNS -9.2 ns) | `signoff-1` |
-| hold, all modes and corners, routed | no negative slack | not met: worst -172.6 ps (capture, SS); ECO not finished | `signoff-1` |
-| slew, capacitance | Liberty's and the SDC's limits | 349 pins over 0.32 ns at SS, one net at 25.4 fF | `signoff-1` |
-| clock slew, port skew | sign-off's limits | 60 clock pins over 60 ps at TT; port skew 67 ps in func | `signoff-1` |
+| bench, mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff-2` |
+| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-2`, `function` (CI) |
+| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-2` (gatesim) |
+| final netlist against synthesis | proved equal | proved | `signoff-2` (equiv) |
+| final netlist against the RTL | proved equal | not met on the routed database, synthesised before the fix (3,686 of 8,000 registers); every item passes on the scan-stitched and clock-tree databases of the fixed synthesis | `signoff-2`; `rtl-4`, `rtl-5` |
+| setup, func, SS, routed | no negative slack | -349.0 ps, 708 endpoints (TNS -35.5 ns), worst from `scan_in[4]` through the ECO's delay cells | `signoff-2` |
+| hold, all modes and corners, routed | no negative slack | not met: registers -61.4 ps (shift, SS, one endpoint), outputs -131.3 ps (`apb_prdata` in shift) | `signoff-2` |
+| slew, capacitance | Liberty's and the SDC's limits | slew: 52 pins over 0.32 ns at SS; capacitance met | `signoff-2` |
+| clock slew, port skew | sign-off's limits | 67 clock pins over 60 ps at TT; port skew 70.5 ps in func | `signoff-2` |
 | utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.7% | `route-5`, `scripts/area_report.tcl` |
 | SLVT share of cells | at most 25% | 8.48% after the tree | `cts-3`, `make checks` |
-| hold buffers | under 8% of cell area | 1.97% after global route | `route-5` |
-| static IR drop at the workload's power, SS | within 3% per rail | VDD 2.85%, VSS 1.15% at 43.96 mW | `signoff-1` (ir, power) |
-| static IR drop at the IR load (1.25 x workload or shift) | within 3% per rail | not met: 3.55% on both rails at 55.0 mW (1.25 x the workload; shift power not measured yet) | `make ir IR_POWER_MW=43.963`, grid estimate |
+| hold buffers | under 8% of cell area | 3.99% after the ECO | `eco-4` |
+| static IR drop at the workload's power, SS | within 3% per rail | 2.85% at 44.03 mW | `signoff-2` (ir, power) |
+| static IR drop at the IR load (1.25 x the larger of workload and shift, specified SRAM powers) | within 3% per rail | not met: VDD 3.46%, VSS 2.81% at 49.1 mW (workload 39.24 mW with the specified SRAM powers; shift 9.35 mW) | grid estimate at e516f82, `make shift-power` |
 | scan groups and chains | balanced within 5% | 16 chains of 513 or 514 flops, four groups of 2,052 or 2,053 | `place-2`, `make check` |
 | routing overflow | none | none at every global route | `route-5` |
-| DRC, LVS (pins and nets), antennas | clean | DRC and LVS pass; 5 M4 spacing violations at stacked macros in routing; the kit has no antenna rules | `signoff-1` |
+| DRC, LVS (pins and nets), antennas | clean | DRC and LVS pass; 5 M4 spacing violations at stacked macros, in a database placed before the stack gap; the kit has no antenna rules | `signoff-2` |
+| hand-off views | GDS, LEF, Liberty per corner, pin order, netlist, SPEF, SDC | written from the ECO database, one corner a session | `eco-4` |
+| congestion map | recorded | `runs/congestion.png`, no GCell over capacity, 70% mean usage | `route-5`, `make congestion` |
 | scan shift simulation of the stitched netlist | every chain shifts, each group on its own phase | passes, from every start of the phase counter | `make checks` |
 | BIST on the synthesised netlist, one background | correct status for every macro | passes, clean and with a fault in each macro | `make checks` |
 | four-state reset simulation (Icarus) | no unknown control output | passes | `make checks` |
@@ -48,29 +50,40 @@ Measured figures name the run that gave them. Runs are listed in `runs/README.rs
 Closed: the specification, the reference model and its cases, the full RTL with three compare lanes, the
 self-checking bench (12 runs), mutants and coverage (both in CI), the constraints of the three modes and of the
 flow, and every stage to GDS as a make target: synthesis, floorplan, power grid, scan insertion in four groups of
-four chains, placement, clock tree, global route with the clock balance and repair, detailed route and fill.
-The first whole sign-off run (`signoff-1`) ran on the routed and filled database in every mode and at every
-corner: 23 checks pass. The design is flat, so the check of flat timing across a hierarchy does not apply.
+four chains, placement, clock tree, global route with the clock balance and repair, detailed route, fill, the
+ECO on extracted parasitics and the hand-off views. Two whole sign-off runs ran on routed and filled databases
+in every mode and at every corner, `signoff-1` before the ECO and `signoff-2` after it. In `signoff-2` 23
+checks pass and every miss stands in `signoff/pending` (`runs/second_pass.rst`). The design is flat, so the
+check of flat timing across a hierarchy does not apply.
 
 RTL freeze is declared at commit a2d0e6d, the last RTL change (the one-hot funnel offset of the compare pipes,
-after the token slice of commit 8b91438). The open `rtl` item may reopen it, since its cause is not known yet.
-The outline stays at 282 x 188 um: 53% at 1.5:1 from the routed area gives 280.5 x 188.1 um
-(`runs/full_pass.rst`).
+after the token slice of commit 8b91438). The `rtl` comparison failed because synthesis widened two-word
+arrays and renamed read-port registers, not because of the RTL, so the freeze stands. Synthesis now maps
+arrays one word a register, and the clock tree merges back the clock muxes that the tree builder clones. With
+both, the scan-stitched and clock-tree databases pass every `rtl` item (`rtl-4`, `rtl-5`). The outline stays
+at 282 x 188 um: 53% at 1.5:1 from the routed area gives 280.5 x 188.1 um (`runs/full_pass.rst`).
 
-Open, each with its figure in `signoff/pending`: the `rtl` comparison; setup at -152.6 ps at the history
-banks' write data; hold in every mode; slew, capacitance, clock slew and port skew; 5 M4 spacing violations
-where macros are stacked without a gap; and the record of sign-off figures. The ECO stage ran its repairs
-(setup to -33.4 ps on its own view, 220 hold buffers) but its routing was killed for memory beside the
-sign-off run, so it has to run again alone, and the hand-off views, which are written from its database, have
-not been written. `make signoff` builds every stage from a clean checkout and runs the project's checks and
-the whole sign-off run; it has not been run from a clean checkout yet, and with these misses it ends in
-failure.
+Open, each with its figure in `signoff/pending` from `signoff-2`:
+
+- setup at -349.0 ps from `scan_in[4]`, where the ECO's hold repair added delay cells, since the flow's
+  constraints time the scan inputs against `tclk` and not against the func budget;
+- hold on a few register endpoints (worst -61.4 ps from `rst_n`) and on `apb_prdata` and `scan_out[11]`, whose
+  output hold the ECO does not repair;
+- slew (52 pins at SS), clock slew and port skew;
+- the five M4 spacing violations and the `rtl` items, both in a database built before their fixes;
+- the record of sign-off figures, and the IR load.
+
+`make signoff` has not run to its end from a clean checkout. Run `clean-1` started it with an empty build
+folder and reached global route in 1 h 25 min. There the clock tree, which had balanced `clk` against `tclk`
+through the group muxes with 481 delay buffers, left setup at -871 ps, and the run was stopped before the
+detailed-routing gate. The whole flow takes about seven hours at present, longer than a working session.
 
 Sign-off's `ir` check judges the drop at the workload's power and has no setting for the specification's IR
-load (1.25 times the larger of the workload's and shift's power), so it passes at 43.96 mW while the load is
-higher. That item stays open in `signoff/pending` with a reason starting 'tool:', and the project's own grid
-estimate stands in: `make ir IR_POWER_MW=43.963` reads 3.55% on both rails at 55.0 mW, over the 3% target, and
-shift power has not been measured yet.
+load, so it passes at 44.03 mW while the load is higher. That item stays open in `signoff/pending` with a
+reason starting 'tool:', and the project's own estimate stands in. Shift with random fill draws 9.35 mW
+(`make shift-power`), less than the workload, so the load is 1.25 times the workload with the specified SRAM
+powers, 49.1 mW. At that load the grid estimate (`scripts/ir_estimate.tcl` with `IR_POWER_MW=39.24`) reads
+VDD 3.46% and VSS 2.81%, so VDD is over the 3% target.
 
 ## Tools
 
@@ -89,6 +102,8 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make ir            # IR estimate on the grid
     make picture       # runs/place.png from the placed database
     make checks        # SLVT share, hold buffers, scan shift, four-state reset and BIST netlist simulations
+    make shift-power   # power in scan shift with random fill, from a netlist simulation
+    make congestion    # runs/congestion.png from the global-route database
     make cts           # clock tree and repair
     make global-route  # global route, clock balance and repair on global-route parasitics
     make route         # detailed routing, behind the setup gate (ROUTE_SETUP_LIMIT moves it)
