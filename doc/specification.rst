@@ -439,6 +439,10 @@ ahead of their registers, which costs hold buffers on every macro input. After t
 joins the leaf net of its own root nearest to it, reached through tree buffers only and never behind a clock
 gate, so every macro is clocked with the registers of its group.
 
+The tree builder clones a clock gate or clock mux whose sinks lie far apart. A clone is not in the RTL, and the
+clocks behind it no longer match the RTL's, so each clone's loads are moved back to the original cell and the
+clone is removed before the macro clock pins are joined.
+
 Repair then runs with propagated clocks at the slow and fast corners, setup first and then hold with a 15 ps
 margin. A hold buffer is placed ahead of the failing load pins only, so a shift hold miss is mended on the
 scan-in net and the functional loads of the same flop output keep their timing.
@@ -1099,6 +1103,10 @@ and logic. This is an estimate, because it rests on the typical-only views.
 
 Cell flavours
 ~~~~~~~~~~~~~
+
+Synthesis maps every array to flops right after reading, one register a word (``memory -nowiden -nordff`` in
+``flow/synth_canonicalize.tcl``), so that each flop keeps the RTL's name of its word. Yosys's own memory pass
+would widen a two-word array into one word and fold registers at a read port into the array.
 
 Synthesis names RVT first, then LVT and SLVT (``ASAP7_USE_VT`` in ``flow/config.mk``), so the flops and tie cells
 are RVT and the faster flavours go where timing needs them. With RVT first the placed worst setup slack was
