@@ -91,6 +91,12 @@ set_input_delay {*}$tclk_outside -min 0 $test_inputs
 set_output_delay {*}$tclk_outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$tclk_outside -min 0 [get_ports {scan_out[*]}]
 
+# In func the scan inputs are plain ports on clk with the input stream's budget, so they are timed
+# against clk as well. Timed against tclk alone, the ECO's hold repair put delay cells on scan_in[4]
+# that broke func setup by 349 ps (run signoff-2).
+set_input_delay {*}$clk_outside -max 500 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 -add_delay [get_ports {scan_in[*]}]
+
 # scan_en and test_mode are static in every mode and change only while tclk is parked, and the
 # sign-off SDCs hold them by case analysis. Their delay to 8,000 scan enables is not a path that any
 # mode times, so repair leaves them alone. They stay free of case analysis here, so that every clock
