@@ -158,8 +158,10 @@ has been removed, so every other miss stands on the pending list.
 
 Setup met in shift and capture at every corner, and in func at TT and FF. Hold repair with the delay cells
 closed most hold misses, but on the path from ``scan_in[4]``, whose input budget in func is 0.5 ns, the delay
-it added now breaks setup by 349 ps. The flow's constraints time ``scan_in`` against ``tclk`` (2.5 ns), so the
-ECO never saw the func budget. The five
+it added now breaks setup by 349 ps. The flow's constraints timed ``scan_in`` against ``tclk`` (2.5 ns) only, so
+the ECO never saw the func budget. They now time the scan inputs against ``clk`` with the func budget as well
+(commit c806d4f); on the placed database of ``clean-1`` the path from ``scan_in[4]`` then reads 535.9 ps of
+setup slack against ``clk``. No ECO has run with it yet. The five
 M4 violations remain, since this database was placed before the stack gap, and ``rtl`` still fails, since it
 was synthesised before the synthesis fix. The IR drop at the workload's power was 2.85%, and the power 44.03 mW.
 
@@ -234,5 +236,8 @@ Not done
 --------
 
 ``make signoff`` has not run to its end from a clean checkout: the flow as it stands takes about seven hours,
-longer than a working session. The stacked-macro gap, the new layer adjustments and the router on 12 threads
-have not yet met a detailed route.
+longer than a working session, and the clock tree of ``clean-1`` and ``clean-2`` could not reach the
+detailed-routing gate. The stacked-macro gap, the new layer adjustments, the router on 12 threads and the
+constraint on the scan inputs have not yet met a detailed route, and the synthesis fix has not yet met a whole
+sign-off run on a routed database. Each of the ECO's own figures rests on the flow's constraints, which differ
+from the sign-off modes'.

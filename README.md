@@ -66,7 +66,8 @@ at 282 x 188 um: 53% at 1.5:1 from the routed area gives 280.5 x 188.1 um (`runs
 Open, each with its figure in `signoff/pending` from `signoff-2`:
 
 - setup at -349.0 ps from `scan_in[4]`, where the ECO's hold repair added delay cells, since the flow's
-  constraints time the scan inputs against `tclk` and not against the func budget;
+  constraints timed the scan inputs against `tclk` only; they now also hold them to the func budget on `clk`,
+  which no ECO has run with yet;
 - hold on a few register endpoints (worst -61.4 ps from `rst_n`) and on `apb_prdata` and `scan_out[11]`, whose
   output hold the ECO does not repair;
 - slew (52 pins at SS), clock slew and port skew;
