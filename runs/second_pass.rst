@@ -165,6 +165,14 @@ setup slack against ``clk``. No ECO has run with it yet. The five
 M4 violations remain, since this database was placed before the stack gap, and ``rtl`` still fails, since it
 was synthesised before the synthesis fix. The IR drop at the workload's power was 2.85%, and the power 44.03 mW.
 
+Areas of the ECO database, from ``scripts/area_report.tcl``::
+
+    standard cells 58679, 8876.1 um2; taps 235.8 um2; cells with taps 9111.8 um2
+    macros 17509.7 um2; fill and decap 20108.9 um2 (left out)
+    die 282.00 x 188.00 um, core 277.02 x 183.60 um, core less keep-out 50097.4 um2
+    utilization 53.1% (cells, taps and macros over the core less the keep-out)
+    at 53% and 1.5:1: core 276.6 x 184.4 um, die 281.5 x 188.8 um
+
 Shift power and the IR load
 ---------------------------
 

@@ -31,7 +31,7 @@ Measured figures name the run that gave them. Runs are listed in `runs/README.rs
 | hold, all modes and corners, routed | no negative slack | not met: registers -61.4 ps (shift, SS, one endpoint), outputs -131.3 ps (`apb_prdata` in shift) | `signoff-2` |
 | slew, capacitance | Liberty's and the SDC's limits | slew: 52 pins over 0.32 ns at SS; capacitance met | `signoff-2` |
 | clock slew, port skew | sign-off's limits | 67 clock pins over 60 ps at TT; port skew 70.5 ps in func | `signoff-2` |
-| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.7% | `route-5`, `scripts/area_report.tcl` |
+| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 53.1% (9,111.8 um2 of cells with taps, 17,509.7 um2 of macros) | `eco-4`, `scripts/area_report.tcl` |
 | SLVT share of cells | at most 25% | 8.48% after the tree | `cts-3`, `make checks` |
 | hold buffers | under 8% of cell area | 3.99% after the ECO | `eco-4` |
 | static IR drop at the workload's power, SS | within 3% per rail | 2.85% at 44.03 mW | `signoff-2` (ir, power) |
