@@ -61,7 +61,8 @@ after the token slice of commit 8b91438). The `rtl` comparison failed because sy
 arrays and renamed read-port registers, not because of the RTL, so the freeze stands. Synthesis now maps
 arrays one word a register, and the clock tree merges back the clock muxes that the tree builder clones. With
 both, the scan-stitched and clock-tree databases pass every `rtl` item (`rtl-4`, `rtl-5`). The outline stays
-at 282 x 188 um: 53% at 1.5:1 from the routed area gives 280.5 x 188.1 um (`runs/full_pass.rst`).
+at 282 x 188 um: 53% at 1.5:1 gives 280.5 x 188.1 um from the routed area of `route-5` and 281.5 x 188.8 um
+from the ECO database of `eco-4`, where utilization is 53.1% (`runs/second_pass.rst`).
 
 Open, each with its figure in `signoff/pending` from `signoff-2`:
 
