@@ -41,14 +41,13 @@ check_antennas -report_file [file join $build_dir route_antennas.rpt]
 # signoff-1) leaves no room for another routing run beside it.
 set_thread_count 12
 set drc_report [file join $build_dir route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
+set router_log ""
+tee -variable router_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $router_log]
+if {[llength $counts] == 0} {
+    error "detailed route: no violation count in the router's messages"
 }
-puts "router violations: $violations"
+puts "router violations: [lindex $counts end]"
 
 report_design_area
 report_cell_usage

@@ -116,7 +116,8 @@ set drc_report [file join $build_dir eco_drc.rpt]
 set released {}
 for {set attempt 1} {1} {incr attempt} {
     set router_log ""
-    if {![catch {tee -variable router_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+    set route_command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -variable router_log $route_command} message]} {
         break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
@@ -141,13 +142,13 @@ for {set attempt 1} {1} {incr attempt} {
         puts "router restarts without the wires of [[$iterm getNet] getName] ($pin)"
     }
 }
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
+# The count is the router's own, from its last pass. A missing count stops the stage, since the
+# report file alone cannot tell a clean route from one that wrote no report.
+set counts [regexp -all -inline {Number of violations = ([0-9]+)} $router_log]
+if {[llength $counts] == 0} {
+    error "detailed route: no violation count in the router's messages"
 }
-puts "router violations: $violations"
+puts "router violations: [lindex $counts end]"
 
 # fill
 set fillers {}

@@ -237,7 +237,7 @@ typical-only fakeram views, so every timing figure is an estimate.
      - -35,184
      - -25.4 (SS), -41.8 (FF)
      - 0
-     - 0 (router)
+     - 994 (router's count)
      - 8,876 without taps
      - ``second_pass.rst``
    * - signoff-2

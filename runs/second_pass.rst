@@ -81,10 +81,15 @@ access point`` after 61 minutes, on a net that the ECO had not touched. The stag
 messages, removes the wires of the net on each such pin, and starts the router again, once for any pin.
 
 Run ``eco-4`` restarted past that pin and completed in 1 h 47 min, 35 GB at its peak. Its router went from
-10,094 violations after the first pass to 994 after the fourth, stayed there until about the 47th, and ended
-with none. Its own extraction after the edits::
+10,094 violations after the first pass to 994 after the fourth and stayed at 994 to its 64th (591 metal
+spacing, 133 shorts, 133 end-of-line keep-out, mostly on M1 and M2). The stage printed ``router violations:
+0``, which was wrong: inside ``tee`` the router's report path was not substituted, so the report went to a
+file named ``$drc_report`` and the stage counted a missing file as clean. The stage now builds the router's
+command as a list and takes the count from the router's own last message, and it stops when there is none
+(seen to stop on a log without one); ``flow/detail.tcl`` counts the same way. Sign-off's routing check on this
+database (run ``signoff-2``, below) found only the five M4 violations at the stacked macros, so most of the
+router's 994 markers are not violations by sign-off's checker. Its own extraction after the edits::
 
-    router violations: 0
     slack after the ECO, slow: setup WNS -176.2 ps TNS -35183.8 ps, hold WNS -25.4 ps TNS -25.4 ps
     slack after the ECO, fast: setup WNS 0.0 ps TNS 0.0 ps, hold WNS -41.8 ps TNS -141.1 ps
 
