@@ -243,7 +243,9 @@ group 2 at 410 ps::
                 26.7    1.3  834.2 ^ u_coder.u_store.literal_tag_macro$_SDFFE_PP0P_/CLK (SDFHx4_ASAP7_75t_R)
 
 The tree of ``cts-3`` held 43 delay buffers, 22 of them for ``tclk``; that of ``clean-2`` holds 559, 481 for ``tclk``. Keeping the tree builder from balancing ``clk`` against ``tclk``
-through the group muxes is the first work of the next pass.
+through the group muxes is the first work of the next pass. A first trial on ``clean-1``'s placement, the tree
+alone with ``set_cts_config -skip_nets tclk``, read -84.3 ps of setup and -247.5 ps of hold after the tree,
+with no delay buffer for ``tclk`` but 778 for ``clk``, so it is a lead and not yet a fix.
 
 Not done
 --------
