@@ -79,3 +79,15 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_incompressible_cycles_per_byte"
 max = 18.05
+
+# outline fixed at RTL freeze: 282 x 188 um, 1.5:1, at 53% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 52500
+max = 53016
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
