@@ -33,6 +33,11 @@ module lze_tb;
   localparam int BIST_PASSES = 9;
   localparam int BIST_WAIT_LIMIT = 12 * BIST_PASS_CYCLES;
 
+  // running lasts 6 + 20,484 cycles a pass, and s_axis_tready stays low 257 or 258 cycles longer
+  localparam int BIST_START_CYCLES = 6;
+  localparam int BIST_DRAINED_PASS_CYCLES = BIST_PASS_CYCLES + 4;
+  localparam int BIST_READY_EXTRA_CYCLES = 257;
+
   localparam int MACROS = 12;
 
   // in BIST status bit order
@@ -281,6 +286,21 @@ module lze_tb;
       end
     end
     clk_reset_history = {clk_reset_history[6:0], rst_n || test_mode};
+  end
+
+  // longest stretch of s_axis_tready low, which times a BIST run at the port
+  int ready_low_cycles = 0;
+  int ready_low_longest = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_tready) begin
+      ready_low_cycles = 0;
+    end else begin
+      ready_low_cycles++;
+      if (ready_low_cycles > ready_low_longest) begin
+        ready_low_longest = ready_low_cycles;
+      end
+    end
   end
 
   // watchdog
@@ -755,10 +775,21 @@ module lze_tb;
     end
   endtask
 
+  // With the engine idle and no beat offered, s_axis_tready is high every other cycle, so its longest low
+  // stretch from the start on is the run and the head table clear after it.
   task automatic run_bist(input logic [11:0] expected_fail, input string what, input bit all_backgrounds = 1'b0);
     logic [31:0] status;
     bit slave_error;
     longint start;
+    int passes;
+    int ready_low_expected;
+
+    passes = all_backgrounds ? BIST_PASSES : 1;
+    ready_low_expected = BIST_START_CYCLES + passes * BIST_DRAINED_PASS_CYCLES + BIST_READY_EXTRA_CYCLES;
+    do begin
+      @(posedge clk);
+    end while (!s_axis_tready);
+    ready_low_longest = 0;
 
     expect_write(REG_BIST_CONTROL, all_backgrounds ? BIST_START : BIST_ONE_BACKGROUND | BIST_START, 4'b1111);
     start = cycle;
@@ -766,7 +797,7 @@ module lze_tb;
     if (!status[BIST_RUNNING] || status[BIST_DONE]) begin
       error($sformatf("%s: BIST_STATUS %08x right after the start, expected running", what, status));
     end
-    wait_bist_passes(start, all_backgrounds ? BIST_PASSES : 1, what, status);
+    wait_bist_passes(start, passes, what, status);
     if (status[11:0] != expected_fail) begin
       error($sformatf("%s: BIST fail flags %03x, expected %03x", what, status[11:0], expected_fail));
     end
@@ -775,6 +806,12 @@ module lze_tb;
     expect_read(REG_STATUS, 32'h5);
     wait_cycles(HEAD_CLEAR_CYCLES);
     expect_read(REG_STATUS, 32'h4);
+
+    $display("%s: s_axis_tready low for %0d cycles", what, ready_low_longest);
+    if (ready_low_longest != ready_low_expected && ready_low_longest != ready_low_expected + 1) begin
+      error($sformatf("%s: s_axis_tready low for %0d cycles, expected %0d or %0d", what, ready_low_longest,
+                      ready_low_expected, ready_low_expected + 1));
+    end
   endtask
 
   // pulse n of a check has the phase number first_pulse + n
@@ -1092,9 +1129,35 @@ module lze_tb;
     check_counters();
   endtask
 
+  // Each coupling pair differs only in the highest index bit of its width, so only the last distinct
+  // background separates the two bits. Background 0 alone writes the victim to the forced value whenever the
+  // aggressor changes to that value, which masks the fault.
   task automatic run_bist_faults();
+    int coupling_macros [3] = '{6, 4, 8};
+    int coupling_addresses [3] = '{1500, 200, 77};
+    int coupling_aggressors [3] = '{37, 40, 230};
+    int coupling_victims [3] = '{5, 8, 102};
+    bit coupling_values [3] = '{1'b1, 1'b0, 1'b1};
+    string coupling;
+    int macro;
+
     run_bist(12'h000, "clean BIST");
-    run_bist(12'h000, "clean BIST on every background", 1'b1);
+
+    // coupling within a word, missed on background 0 and reported over all of them
+    for (int i = 0; i < 3; i++) begin
+      macro = coupling_macros[i];
+      lze_sram_fault_pkg::coupling_macro = macro_names[macro];
+      lze_sram_fault_pkg::coupling_address = coupling_addresses[i];
+      lze_sram_fault_pkg::coupling_aggressor = coupling_aggressors[i];
+      lze_sram_fault_pkg::coupling_aggressor_value = coupling_values[i];
+      lze_sram_fault_pkg::coupling_victim = coupling_victims[i];
+      lze_sram_fault_pkg::coupling_victim_value = coupling_values[i];
+      coupling = $sformatf("%0d-bit %s, bit %0d changing to %0d forcing bit %0d", macro_widths[macro],
+                           macro_names[macro], coupling_aggressors[i], coupling_values[i], coupling_victims[i]);
+      run_bist(12'h000, {"BIST on background 0 with ", coupling});
+      run_bist(12'(1 << macro), {"BIST on every background with ", coupling}, 1'b1);
+      lze_sram_fault_pkg::coupling_macro = "";
+    end
     expect_read(REG_BIST_CONTROL, 32'h0);
     load_case("o1_rep_restart");
     wait_drained();

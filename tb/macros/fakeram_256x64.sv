@@ -15,7 +15,8 @@ module fakeram_256x64 (
   // read data holds outside read cycles, and a write leaves it alone
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
+      memory[addr_in] <= 64'(lze_sram_fault_pkg::write_word(wrapper, int'(addr_in), 256'(memory[addr_in]),
+                                                              256'(wd_in)));
     end
     if (ce_in && !we_in) begin
       rd_out <= 64'(lze_sram_fault_pkg::read_word(wrapper, int'(addr_in), 256'(memory[addr_in])));

@@ -24,7 +24,8 @@ module fakeregfile_64x64 (
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= 64'(lze_sram_fault_pkg::write_word(wrapper, int'(waddr_in), 256'(memory[waddr_in]),
+                                 256'((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in))));
     end
   end
 
