@@ -7,7 +7,7 @@ CHECK_SYNTH ?= $(BUILD)/synth/lze.v
 CHECK_WORK ?= build/checks
 SHIFT_POWER_DB ?= $(BUILD)/final/lze.odb
 
-.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist shift-power
+.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist shift-power floorplan-faults
 
 checks:
 	@mkdir -p $(CHECK_WORK); status=0; \
@@ -34,3 +34,7 @@ bist-netlist:
 
 shift-power:
 	@tests/netlist/shift_power.sh $(SHIFT_POWER_DB) $(CHECK_WORK)/shift_power
+
+# the floorplan check against copies of CHECK_DB with one bad signal wire each
+floorplan-faults:
+	@scripts/checks/floorplan_faults $(CHECK_DB) $(CHECK_WORK)/floorplan_faults

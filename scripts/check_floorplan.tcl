@@ -159,9 +159,36 @@ foreach {instance band side orientation} $macro_table {
 if {$signal_layers ne {M2 M7}} {
     fail "signal layers are $signal_layers, not M2 to M7"
 }
-# Each routed signal net is decoded point by point. A wire that enters the keep-out in the die's
-# northeast corner must end inside it, so a point inside finds every such wire.
-set wire_points 0
+
+# signal wires
+# Each routed net is decoded into segments (consecutive points of one path on one layer), vias and
+# patches, and each is judged as metal with its width. The router reaches every M1 pin from a
+# point on M1 and a VIA12 above it, and that access point is the pin's own metal, not a wire.
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        set half_width([$layer getName]) [expr {[$layer getWidth] / 2}]
+    }
+}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+        set layer_rule [$rule getLayerRule $layer]
+        if {[$layer getType] eq "ROUTING" && $layer_rule ne "NULL"} {
+            set name [$layer getName]
+            set half_width($name) [expr {max($half_width($name), [$layer_rule getWidth] / 2)}]
+        }
+    }
+}
+# The decoder gives no patch rectangle in Tcl, so a patch is taken as its anchor point grown by
+# 0.2 um. The largest patch of run clean-3 reaches 0.093 um from its anchor.
+set patch_reach [ord::microns_to_dbu 0.2]
+
+proc in_keepout {x_min y_min x_max y_max} {
+    global keepout
+    return [expr {$x_max > [$keepout xMin] && $y_max > [$keepout yMin]}]
+}
+
+set counts {segments 0 vias 0 patches 0 access 0}
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -171,32 +198,76 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
+    set layer_fault ""
+    set keepout_fault 0
+    set previous ""
     $decoder begin $wire
-    set reported 0
     while {1} {
         set op [$decoder next]
         if {$op == $::odb::dbWireDecoder_END_DECODE} {
             break
         }
-        if {$op != $::odb::dbWireDecoder_POINT && $op != $::odb::dbWireDecoder_POINT_EXT} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set previous ""
             continue
         }
-        incr wire_points
         set layer [[$decoder getLayer] getName]
         lassign [$decoder getPoint] x y
-        if {$reported} {
-            continue
-        }
-        if {$layer in {M1 M8 M9}} {
-            fail "signal net [$net getName] has a wire on $layer"
-            set reported 1
-        } elseif {$x > [$keepout xMin] && $y > [$keepout yMin]} {
-            fail "signal net [$net getName] has a wire in the keep-out"
-            set reported 1
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            if {$layer in {M8 M9}} {
+                set layer_fault $layer
+            }
+            if {$previous ne ""} {
+                lassign $previous previous_layer previous_x previous_y
+                if {$previous_layer eq $layer && ($previous_x != $x || $previous_y != $y)} {
+                    dict incr counts segments
+                    if {$layer eq "M1"} {
+                        set layer_fault M1
+                    }
+                    set grow $half_width($layer)
+                    if {[in_keepout [expr {min($x, $previous_x) - $grow}] [expr {min($y, $previous_y) - $grow}] \
+                            [expr {max($x, $previous_x) + $grow}] [expr {max($y, $previous_y) + $grow}]]} {
+                        set keepout_fault 1
+                    }
+                }
+            }
+            set previous [list $layer $x $y]
+        } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+            dict incr counts vias
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            foreach via_layer [list $bottom [[$via getTopLayer] getName]] {
+                if {$via_layer in {M8 M9}} {
+                    set layer_fault $via_layer
+                }
+            }
+            if {$bottom eq "M1"} {
+                dict incr counts access
+            }
+            set box [$via getBBox]
+            if {[in_keepout [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
+                set keepout_fault 1
+            }
+            set previous [list $layer $x $y]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            dict incr counts patches
+            if {$layer in {M1 M8 M9}} {
+                set layer_fault $layer
+            }
+            if {[in_keepout [expr {$x - $patch_reach}] [expr {$y - $patch_reach}] [expr {$x + $patch_reach}] [expr {$y + $patch_reach}]]} {
+                set keepout_fault 1
+            }
         }
     }
+    if {$layer_fault ne ""} {
+        fail "signal net [$net getName] has a wire on $layer_fault"
+    }
+    if {$keepout_fault} {
+        fail "signal net [$net getName] has a wire in the keep-out"
+    }
 }
-puts "signal wire points checked for layers and the keep-out: $wire_points"
+puts "signal wires checked for layers and the keep-out: [dict get $counts segments] segments, [dict get $counts vias] vias\
+    ([dict get $counts access] up from M1 pins), [dict get $counts patches] patches"
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         continue
