@@ -6,9 +6,10 @@ set output_dir [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : $build_dir}
 read_db $database
 source [file join $platform_dir setRC.tcl]
 
-# The platform gives M8 and M9 no resistance. These are the extraction rules' figures.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform gives M8 and M9 no resistance. Sign-off takes 0.401 ohm a square for both, which is
+# 10 ohm/um at their 0.04 um width, above the extraction rules' 8.4 and 8.9.
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 
 # load
 # The load is a power times the factor of 1.25: IR_POWER_MW when given (the larger of the workload's
@@ -97,16 +98,34 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 foreach net {VDD VSS} {
     set sources($net) [open [file join $output_dir ir_$net.loc] w]
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+                lappend straps($net) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+            }
+        }
+    }
 }
 for {set column 0} {$bump_start + $column * $bump_pitch < $die_width} {incr column} {
     for {set row 0} {$bump_start + $row * $bump_pitch < $die_height} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        # the straps stop at the keep-out, so a bump over it feeds nothing
-        if {$bump_start + $column * $bump_pitch > $die_width - 30.0 && $bump_start + $row * $bump_pitch > $die_height - 30.0} {
+        set bump_x [expr {$bump_start + $column * $bump_pitch}]
+        set bump_y [expr {$bump_start + $row * $bump_pitch}]
+        set reached 0
+        foreach strap $straps($net) {
+            lassign $strap x_low y_low x_high y_high
+            if {$x_high > $bump_x - $pad_size / 2 && $x_low < $bump_x + $pad_size / 2 && $y_high > $bump_y - $pad_size / 2 && $y_low < $bump_y + $pad_size / 2} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            puts "bump at $bump_x $bump_y ($net) meets no strap of its rail and feeds nothing"
             continue
         }
         set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-        puts $sources($net) [format "%.3f, %.3f, %.1f, %.2f" [expr {$bump_start + $column * $bump_pitch}] [expr {$bump_start + $row * $bump_pitch}] $pad_size $voltage]
+        puts $sources($net) [format "%.3f, %.3f, %.1f, %.2f" $bump_x $bump_y $pad_size $voltage]
     }
 }
 foreach net {VDD VSS} {
