@@ -9,10 +9,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump grid
-# Bumps sit on a 50 um pitch from 25 um off the southwest corner, alternating VDD and VSS. Each
-# bump row and column carries a VDD and a VSS strap of the layers' widest 2 um, centred on it, so
-# that either rail meets every bump within its 20 um pad. A second pair midway between bump rows
-# and columns halves the distance that the lower layers carry current.
+# Bumps sit on a 50 um pitch from 25 um off the southwest corner, alternating VDD and VSS. M8 and
+# M9 carry VSS and VDD pairs of the layers' widest 2 um at a quarter of the bump pitch, placed so
+# that two pairs lie under every bump's 20 um pad, 6.25 um either side of its centre, and either
+# rail meets each of its bumps on two straps of each layer.
 set bump_pitch 50.0
 set bump_start 25.0
 set top_width 2.0
@@ -21,8 +21,8 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set pair_pitch [expr {$bump_pitch / 2}]
-set first_pair [expr {$bump_start - $top_width - $top_spacing / 2}]
+set pair_pitch [expr {$bump_pitch / 4}]
+set first_pair [expr {$bump_start - $pair_pitch / 2 - ($top_width + $top_spacing) / 2}]
 set m8_offset [expr {fmod($first_pair - $core_bottom, $pair_pitch)}]
 set m9_offset [expr {fmod($first_pair - $core_left, $pair_pitch)}]
 
@@ -51,6 +51,24 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -o
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# keep-out
+# The keep-out's obstructions bar signal routing, but pdngen would also stop the M8 and M9 straps at
+# them, and the VDD bump over the keep-out would feed nothing. Those two are lifted for pdngen and put
+# back, so that only power crosses the keep-out, above M7 and with no via below M8.
+set lifted {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getName] in {M8 M9}} {
+        lappend lifted [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 pdngen
+
+foreach obstruction $lifted {
+    odb::dbObstruction_create $block {*}$obstruction
+}
 
 save_stage pdn

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # bumps
 # A 50 um array from 25 um off the southwest corner, alternating VDD and VSS. Each bump feeds the
 # straps of its rail under its 20 um pad, so every M8 and M9 strap of that rail under the pad gets
-# three feed points across the pad.
+# three feed points across the pad. The straps cross the keep-out, so the bump over it feeds too.
 set bump_pitch 50.0
 set bump_start 25.0
 set pad_half 10.0
@@ -91,7 +91,7 @@ foreach net_name {VDD VSS} {
 }
 close $file
 puts "bumps $bumps, fed $fed, points VDD [llength [lsort -unique $points(VDD)]] VSS [llength [lsort -unique $points(VSS)]]"
-if {$fed < $bumps - 1} {
-    puts "FAIL more than one bump meets no strap of its rail"
+if {$fed < $bumps} {
+    puts "FAIL [expr {$bumps - $fed}] of $bumps bumps meet no strap of their rail"
     exit 1
 }
