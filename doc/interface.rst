@@ -270,6 +270,11 @@ Fields
    keeps ``running`` high for 6 + 20,484 x P cycles, where P is 9, or 1 with ``one_background``, that is 184,362
    or 20,490 cycles. The head table clear of 256 cycles follows, under ``engine_busy``.
 
+   At the ports the run shows on ``s_axis_tready``. With the engine idle and no beat offered it is high every
+   other cycle, and it is last high in the cycle in which ``running`` rises or in the cycle after. It rises
+   again 259 cycles after ``running`` falls, once the head table clear is done, so it is low for
+   263 + 20,484 x P cycles or one cycle more (184,619 or 184,620, and 20,747 or 20,748 with ``one_background``).
+
 ``bist_done``, ``done``
    Set when a run ends, cleared when the next start is accepted.
 
@@ -533,8 +538,12 @@ Memory instances
 ----------------
 
 Every macro is the instance ``u_macro`` inside its wrapper, for example ``u_chain1.u_macro``. The bit of each macro
-in ``BIST_STATUS`` is given below. For the testbench, the project's macro models take a stuck-at fault from the
-package ``lze_sram_fault_pkg`` when its ``fault_macro`` equals the wrapper instance name.
+in ``BIST_STATUS`` is given below. For the testbench, the project's macro models take two kinds of fault from the
+package ``lze_sram_fault_pkg``, each in the macro whose wrapper instance its name variable gives. With
+``fault_macro`` set, reads of word ``fault_address`` return ``fault_value`` in bit ``fault_bit``. With
+``coupling_macro`` set, a write that changes bit ``coupling_aggressor`` of word ``coupling_address`` to
+``coupling_aggressor_value`` stores ``coupling_victim_value`` in bit ``coupling_victim`` of that word, whatever
+was written there.
 
 .. list-table::
    :header-rows: 1
