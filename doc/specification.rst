@@ -765,12 +765,14 @@ Bumps sit on a 50 um pitch over the whole outline and alternate VDD and VSS. The
 the die's southwest corner, and each bump feeds the straps of its rail within a 20 um pad footprint. Both are
 assumptions of the plan (Peppermint-LZE integration notes, section Supply). On the 282 by 188 um die this gives
 six columns (x = 25 to 275 um) and four rows (y = 25 to 175 um), 24 bumps, 12 a rail. A bump is VDD where the
-sum of its column and row index is even, so the bump at (25, 25) um is VDD.
+sum of its column and row index is even, so the bump at (25, 25) um is VDD, and so is the bump at (275, 175) um
+over the keep-out.
 
-The grid is built by the power grid stage as below. M8 straps run east and west, M9 straps north and south. A VDD
-and a VSS strap of M8 lie at every bump row, and of M9 at every bump column, so that either rail meets every bump
-within its pad. In the first pair the VSS strap is centred at 22 um and the VDD strap at 26 um. A second pair lies midway between bump rows and columns, which halves the distance
-that the lower layers carry current.
+The grid is built by the power grid stage as below. M8 straps run east and west, M9 straps north and south, each
+as a VSS and a VDD strap 4 um apart, in pairs at 12.5 um, a quarter of the bump pitch. The pairs are centred
+6.25 um either side of every bump row and column, so that every pad covers two straps of each rail on each layer
+(VSS and VDD at 8.25 and 4.25 um below and 4.25 and 8.25 um above the bump's centre, the first VSS strap at
+16.75 um). Below M8, current then flows at most 6.25 um to the nearest strap of its rail.
 
 .. list-table::
    :header-rows: 1
@@ -804,8 +806,8 @@ that the lower layers carry current.
    * - M8, M9
      - 2.0
      - 2.0
-     - 25
-     - VDD and VSS pairs, the first at 22 and 26 um
+     - 12.5
+     - VSS and VDD pairs, the first VSS strap at 16.75 um
    * - M5 over macros
      - 0.12
      - 0.072
@@ -813,51 +815,67 @@ that the lower layers carry current.
      - Straps over each macro and a 2 um halo, joined to the macro's M4 supply rails and to M6
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 of 0.114 um, because the kit's rules want wider
-via pitches above M6 than the grid generator gives by default.
+via pitches above M6 than the grid generator gives by default. Vias from M7 to M8 take the generator's default,
+which the kit's rules accept.
+
+The keep-out bars cells and signal routing. Supply straps on M8 and M9 may cross it, because those layers carry
+power only and the chip's bump over the keep-out is a VDD bump, which would otherwise feed nothing and leave VDD
+with 11 bumps to the 12 of VSS. Nothing of the grid below M8 enters the keep-out: no M1 to M7 strap and no via
+below V8, so M1 to M7 over the monitor stay free. The keep-out's obstructions on M8 and M9 would stop the grid
+generator's straps, so the power grid stage lifts them for the generator and restores them, and every routing
+layer keeps its obstruction over the keep-out. Inside the keep-out the grid holds only the M8 and M9 straps of
+both rails and the V8 vias where they cross.
 
 The IR load is 1.25 times the larger of two draws, the sustained compressible workload (the ``workload`` bench
 run) and shift with random fill. In place of its Liberty power each active SRAM is counted at 1.5 mW
 (``fakeram_256x64``, ``fakeregfile_64x64``), 2.5 mW (``fakeram7_2048x39``) or 4 mW (``fakeram7_256x256``). The
 static drop must stay within 3% of 0.63 V, 18.9 mV, on each rail at SS.
 
-The IR estimate (``scripts/ir_estimate.tcl``) runs on the gridded floorplan at the SS corner. Until the
-``workload`` run gives activity, it takes the upper estimate of 80 mW (section IR load), 25 mW of it in the
-macros at the figures above and 55 mW divided among the cells by area, all times 1.25, which is 100 mW. Before
-placement the cells are spread evenly along the free rows. The bumps are voltage sources of 20 um at 0.63 V
-and 0 V. Because the platform gives M8 and M9 no resistance, the script sets 8.4 and 8.9 mOhm a square from the
-extraction rules. The tie cells are left out, because the analysis takes a tie cell's output net into the rail
-and shows a false hotspot there. The script reports the worst and mean drop of each rail and the cell pins above
-3%. It takes every bump as a source, the one over the keep-out included. The figures are estimates, because the
-load rests on assumed SRAM power and an estimated cell draw.
+Sign-off's IR check judges the workload's power with Liberty's macro power and has no setting for the IR load,
+so the IR estimate (``scripts/ir_estimate.tcl``, ``make ir``) stands in for it. The estimate runs on the gridded
+floorplan at the SS corner. It takes a power ``IR_POWER_MW`` (the larger of the two draws, before the factor),
+gives each macro its figure above and divides the rest among the cells by area, and multiplies every share by
+1.25. Before placement the cells are spread evenly along the free rows. Each bump whose 20 um pad meets an M8
+or M9 strap of its rail is a voltage source of that size at 0.63 V or 0 V. M8 and M9 are set to 0.401 ohm a
+square, the figure that sign-off takes, because the platform gives them no resistance. The tie cells are left
+out, because the analysis takes a tie cell's output net into the rail and shows a false hotspot there. The
+script reports the worst and mean drop of each rail and the cell pins above 3%. The figures are estimates,
+because the load rests on assumed SRAM power and an estimated cell draw.
+
+At the IR load of 49.1 mW (``IR_POWER_MW=39.24``, run record Power grid at the IR load) the estimate reads:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 20 20
 
-   * - Run (run record Placement on the estimated and the sized outline)
-     - Die (um)
+   * - Grid
      - VDD worst drop
      - VSS worst drop
-   * - place-270x180
-     - 270 by 180
-     - 8.0%
-     - 5.9%
-   * - place-282x188
-     - 282 by 188
-     - 5.06% (31.9 mV)
-     - 3.98% (25.1 mV)
+     - VDD bumps fed
+   * - pairs at 25 um, straps stopped at the keep-out (run ``clean-3``)
+     - 3.62% (22.8 mV)
+     - 2.88% (18.2 mV)
+     - 11
+   * - pairs at 12.5 um, straps stopped at the keep-out
+     - 2.72% (17.1 mV)
+     - 
+     - 11
+   * - pairs at 12.5 um across the keep-out (this grid)
+     - 2.59% (16.3 mV)
+     - 2.29% (14.4 mV)
+     - 12
 
-Both rails exceed the 3% limit on the estimate, so the grid is not yet sized. It is to be revised once the
-``workload`` activity gives the power of the placed design.
+At the workload's 43.71 mW on the grid of run ``clean-3`` the estimate reads VDD 3.55% and VSS 2.82%, where
+sign-off's IR check reads 2.83% and 1.14% on the ECO database of that run, so the estimate is the more
+pessimistic of the two by 0.7 points on VDD and 1.7 points on VSS.
 
 Sign-off's IR check is fed from the bumps. ``scripts/power_sources.tcl`` (``make power-sources``) reads the power
 grid database and writes ``signoff/lze.power.toml``, which ``signoff/lze.toml`` includes. For each bump it
 places three feed points, 8 um apart across the pad, on every M8 and M9 strap of the bump's rail whose centre
-line lies within the bump's 20 um pad. A point beyond the end of a strap is moved onto its end. Each fed bump
-reaches one M8 and one M9 strap, and the file holds 63 VDD and 69 VSS points. The VDD bump at (275, 175) um lies over the keep-out, where the straps stop, so it
-meets no strap and is left out, which leaves 11 VDD and 12 VSS bumps. The script fails when more than one bump
-meets no strap. The file is generated, so it is rewritten whenever the grid or the outline changes. Sign-off's
-IR check needs the final database and has not run yet.
+line lies within the bump's 20 um pad. A point beyond the end of a strap is moved onto its end. Every bump,
+the one over the keep-out included, reaches two straps of its rail on each layer where the die has them, and
+the file holds 134 VDD and 144 VSS points. The script fails when any bump meets no strap of its rail. The file
+is generated, so it is rewritten whenever the grid or the outline changes.
 
 Sizes and margins
 -----------------
