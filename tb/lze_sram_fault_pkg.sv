@@ -5,14 +5,15 @@ package lze_sram_fault_pkg;
   int    fault_bit = 0;
   bit    fault_value = 0;
 
-  // A write that changes bit coupling_aggressor of the word at coupling_address to
-  // coupling_aggressor_value forces bit coupling_victim to coupling_victim_value.
-  string coupling_macro = "";
-  int    coupling_address = 0;
-  int    coupling_aggressor = 0;
-  bit    coupling_aggressor_value = 1;
-  int    coupling_victim = 0;
-  bit    coupling_victim_value = 1;
+  // Coupling fault n: a write that changes bit coupling_aggressor[n] of the word at coupling_address[n]
+  // to coupling_aggressor_value[n] forces bit coupling_victim[n] to coupling_victim_value[n].
+  localparam int COUPLING_FAULTS = 4;
+  string coupling_macro [COUPLING_FAULTS];
+  int    coupling_address [COUPLING_FAULTS];
+  int    coupling_aggressor [COUPLING_FAULTS];
+  bit    coupling_aggressor_value [COUPLING_FAULTS];
+  int    coupling_victim [COUPLING_FAULTS];
+  bit    coupling_victim_value [COUPLING_FAULTS];
 
   // wrapper instance that holds a macro model, from the model's own %m
   function automatic string wrapper_of(string path);
@@ -75,11 +76,13 @@ package lze_sram_fault_pkg;
     logic [7:0]   aggressor;
 
     result = word;
-    aggressor = coupling_aggressor[7:0];
-    if (address == coupling_address && names(wrapper, coupling_macro) && coupling_aggressor >= 0
-        && coupling_aggressor < 256 && coupling_victim >= 0 && coupling_victim < 256
-        && previous[aggressor] != word[aggressor] && word[aggressor] == coupling_aggressor_value) begin
-      result[coupling_victim[7:0]] = coupling_victim_value;
+    for (int n = 0; n < COUPLING_FAULTS; n++) begin
+      aggressor = coupling_aggressor[n][7:0];
+      if (address == coupling_address[n] && names(wrapper, coupling_macro[n]) && coupling_aggressor[n] >= 0
+          && coupling_aggressor[n] < 256 && coupling_victim[n] >= 0 && coupling_victim[n] < 256
+          && previous[aggressor] != word[aggressor] && word[aggressor] == coupling_aggressor_value[n]) begin
+        result[coupling_victim[n][7:0]] = coupling_victim_value[n];
+      end
     end
     return result;
   endfunction

@@ -807,7 +807,7 @@ module lze_tb;
     wait_cycles(HEAD_CLEAR_CYCLES);
     expect_read(REG_STATUS, 32'h4);
 
-    $display("%s: s_axis_tready low for %0d cycles", what, ready_low_longest);
+    $display("%s: fail flags %03x, s_axis_tready low for %0d cycles", what, status[11:0], ready_low_longest);
     if (ready_low_longest != ready_low_expected && ready_low_longest != ready_low_expected + 1) begin
       error($sformatf("%s: s_axis_tready low for %0d cycles, expected %0d or %0d", what, ready_low_longest,
                       ready_low_expected, ready_low_expected + 1));
@@ -1138,25 +1138,30 @@ module lze_tb;
     int coupling_aggressors [3] = '{37, 40, 230};
     int coupling_victims [3] = '{5, 8, 102};
     bit coupling_values [3] = '{1'b1, 1'b0, 1'b1};
-    string coupling;
+    logic [11:0] coupling_flags;
     int macro;
 
     run_bist(12'h000, "clean BIST");
 
-    // coupling within a word, missed on background 0 and reported over all of them
+    // coupling within a word in one macro of each width, missed on background 0 and reported over all nine
+    coupling_flags = '0;
     for (int i = 0; i < 3; i++) begin
       macro = coupling_macros[i];
-      lze_sram_fault_pkg::coupling_macro = macro_names[macro];
-      lze_sram_fault_pkg::coupling_address = coupling_addresses[i];
-      lze_sram_fault_pkg::coupling_aggressor = coupling_aggressors[i];
-      lze_sram_fault_pkg::coupling_aggressor_value = coupling_values[i];
-      lze_sram_fault_pkg::coupling_victim = coupling_victims[i];
-      lze_sram_fault_pkg::coupling_victim_value = coupling_values[i];
-      coupling = $sformatf("%0d-bit %s, bit %0d changing to %0d forcing bit %0d", macro_widths[macro],
-                           macro_names[macro], coupling_aggressors[i], coupling_values[i], coupling_victims[i]);
-      run_bist(12'h000, {"BIST on background 0 with ", coupling});
-      run_bist(12'(1 << macro), {"BIST on every background with ", coupling}, 1'b1);
-      lze_sram_fault_pkg::coupling_macro = "";
+      lze_sram_fault_pkg::coupling_macro[i] = macro_names[macro];
+      lze_sram_fault_pkg::coupling_address[i] = coupling_addresses[i];
+      lze_sram_fault_pkg::coupling_aggressor[i] = coupling_aggressors[i];
+      lze_sram_fault_pkg::coupling_aggressor_value[i] = coupling_values[i];
+      lze_sram_fault_pkg::coupling_victim[i] = coupling_victims[i];
+      lze_sram_fault_pkg::coupling_victim_value[i] = coupling_values[i];
+      coupling_flags[macro] = 1'b1;
+      $display("coupling fault in the %0d-bit %s, word %0d: bit %0d changing to %0d forces bit %0d",
+               macro_widths[macro], macro_names[macro], coupling_addresses[i], coupling_aggressors[i],
+               coupling_values[i], coupling_victims[i]);
+    end
+    run_bist(12'h000, "BIST on background 0 with the coupling faults");
+    run_bist(coupling_flags, "BIST on every background with the coupling faults", 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      lze_sram_fault_pkg::coupling_macro[i] = "";
     end
     expect_read(REG_BIST_CONTROL, 32'h0);
     load_case("o1_rep_restart");
