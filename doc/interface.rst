@@ -540,10 +540,11 @@ Memory instances
 Every macro is the instance ``u_macro`` inside its wrapper, for example ``u_chain1.u_macro``. The bit of each macro
 in ``BIST_STATUS`` is given below. For the testbench, the project's macro models take two kinds of fault from the
 package ``lze_sram_fault_pkg``, each in the macro whose wrapper instance its name variable gives. With
-``fault_macro`` set, reads of word ``fault_address`` return ``fault_value`` in bit ``fault_bit``. With
-``coupling_macro`` set, a write that changes bit ``coupling_aggressor`` of word ``coupling_address`` to
-``coupling_aggressor_value`` stores ``coupling_victim_value`` in bit ``coupling_victim`` of that word, whatever
-was written there.
+``fault_macro`` set, reads of word ``fault_address`` return ``fault_value`` in bit ``fault_bit``. Up to four
+coupling faults can be set at once, each through entry n of the ``coupling_`` arrays. With ``coupling_macro[n]``
+set, a write that changes bit ``coupling_aggressor[n]`` of word ``coupling_address[n]`` to
+``coupling_aggressor_value[n]`` stores ``coupling_victim_value[n]`` in bit ``coupling_victim[n]`` of that word,
+whatever was written there.
 
 .. list-table::
    :header-rows: 1
