@@ -31,11 +31,13 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 # Setup reads worse on routed wires than on the placement estimate, so the last misses are
 # repaired here, in rounds, each judged on a fresh route. Each of the two rounds of run route-5
 # gained about 47 ps and the second still ended at -133.8 ps, so up to four rounds run, until
-# setup is met or a round gains under 5 ps.
+# setup is met or a round gains under 5 ps. Slew and capacitance are repaired with a 10% margin,
+# since sign-off's extracted wires read up to 8.4% over the limit on pins that these estimates had
+# met (24 pins at SS, run signoff-3).
 set setup_worst [sta::worst_slack_scene [sta::find_scene slow] max]
 for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 20
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_report
