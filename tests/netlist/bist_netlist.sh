@@ -1,7 +1,7 @@
 #!/bin/bash
-# usage: bist_netlist.sh [netlist] [work folder]
-# One-background BIST on the synthesised netlist in Verilator, clean and with a stuck bit in
-# each macro in turn.
+# usage: bist_netlist.sh [netlist or database] [work folder]
+# One-background BIST on a netlist in Verilator, clean and with a stuck bit in each macro in
+# turn. A database is first written out as a netlist without its physical cells.
 netlist=${1:-build/flow/synth/lze.v}
 work=${2:-build/checks/bist}
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,9 +12,19 @@ fail() {
 [ -f "$netlist" ] || fail "no netlist $netlist"
 command -v verilator > /dev/null || fail "no verilator"
 mkdir -p "$work"
+source=$netlist
+if [[ $netlist == *.odb ]]; then
+    command -v openroad > /dev/null || fail "no openroad"
+    CHECK_DATABASE=$netlist CHECK_OUTPUT=$work timeout 300 openroad -no_splash -no_init -threads 1 -exit \
+        "$root/tests/netlist/write_netlist.tcl" > "$work/netlist.log" 2>&1 && [ -s "$work/lze.v" ] || {
+        tail -5 "$work/netlist.log"
+        fail "could not write the netlist of $netlist"
+    }
+    netlist=$work/lze.v
+fi
 "$root/tests/netlist/cell_models.sh" "$work/cells.v" verilator || fail "no cell models"
 
-timeout 600 verilator --binary --timing -j 6 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+timeout 600 verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module bist_netlist_tb -Mdir "$work/obj" \
     "$root/tb/lze_sram_fault_pkg.sv" "$root"/tb/macros/*.sv "$work/cells.v" "$netlist" \
     "$root/tests/netlist/bist_netlist_tb.sv" > "$work/build.log" 2>&1 || {
@@ -32,4 +42,4 @@ for target in none u_history0 u_history1 u_history2 u_history3 u_heads u_chain0 
     grep -q "^BIST NETLIST PASS" "$work/$target.log" || fail "fault $target (see $work/$target.log)"
     runs=$((runs + 1))
 done
-echo "bist netlist: PASS, $runs one-background runs (clean and a stuck bit in each of 12 macros) on $netlist"
+echo "bist netlist: PASS, $runs one-background runs (clean and a stuck bit in each of 12 macros) on $source"

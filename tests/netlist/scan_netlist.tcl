@@ -1,28 +1,4 @@
-read_db $::env(CHECK_DATABASE)
-set block [ord::get_db_block]
-set output_dir $::env(CHECK_OUTPUT)
-
-# net names
-# The scan stage keeps the tie cell's net under the name of the scan_out port that it no longer
-# drives, and write_verilog would then join that net's loads to the port. Such nets are renamed
-# in this session only.
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net ne "NULL" && [$bterm getNet] ne $net} {
-        $net rename "[$bterm getName]_tie_$renamed"
-        incr renamed
-    }
-}
-
-# The scan stage gives each lockup latch and its output net one name, which Verilator refuses.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "nets renamed: $renamed"
+source [file join [file dirname [info script]] write_netlist.tcl]
 
 # chains
 # Each chain is followed from its scan_in port through buffers, inverters, scan flops (SI to QN)
@@ -152,12 +128,43 @@ if {[llength $bits] != 2} {
     exit 1
 }
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-            lappend physical [$master getName]
+# memory enables
+# The chip enable of each single-port macro and both enables of the register file must stay low
+# in shift. The single-port we_in only chooses a write while ce_in is high, and it is not gated
+# in shift, so it is not watched.
+set macros 0
+set enables {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macros
+    set found 0
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {ce_in ren_in wen_in}} {
+            lappend enables [string map {\\ ""} [$inst getName]] $pin
+            incr found
         }
     }
+    if {!$found} {
+        puts "memory [$inst getName] has no enable pin"
+        exit 1
+    }
 }
-write_verilog -remove_cells $physical [file join $output_dir lze.v]
+if {$macros != 12} {
+    puts "expected 12 memories, found $macros"
+    exit 1
+}
+set include [open [file join $output_dir memories.svh] w]
+set count [expr {[llength $enables] / 2}]
+puts $include "localparam int MEMORY_ENABLES = $count;"
+puts $include "localparam string MEMORY_ENABLE_NAME \[$count\] = '{[join [lmap {name pin} $enables {format {"%s/%s"} $name $pin}] {, }]};"
+puts $include "logic \[$count-1:0\] memory_enable;"
+set index 0
+foreach {name pin} $enables {
+    puts $include "assign memory_enable\[$index\] = dut.\\$name .$pin;"
+    incr index
+}
+close $include
+puts "memories $macros, enables $count"

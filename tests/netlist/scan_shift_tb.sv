@@ -39,6 +39,8 @@ module scan_shift_tb;
 
   lze dut (.*);
 
+  `include "memories.svh"
+
   int errors = 0;
   int start_phase;
   int longest;
@@ -50,6 +52,9 @@ module scan_shift_tb;
   bit pattern [16][];
   bit observed [16][];
   int chain_errors [16];
+  int enable_samples = 0;
+  int enable_highs = 0;
+  bit shifting = 1'b0;
 
   task automatic error(string message);
     errors++;
@@ -58,9 +63,30 @@ module scan_shift_tb;
     end
   endtask
 
+  // every macro stays disabled in shift
+  task automatic check_enables(string moment);
+    if (shifting) begin
+      enable_samples++;
+      foreach (MEMORY_ENABLE_NAME[index]) begin
+        if (memory_enable[index] !== 1'b0) begin
+          enable_highs++;
+          error($sformatf("%s: %s is %b in shift", moment, MEMORY_ENABLE_NAME[index], memory_enable[index]));
+        end
+      end
+    end
+  endtask
+
+  // An enable that rises between the samples is caught here. Only its own changes are watched,
+  // since on the edge of scan_en the enables fall in the same time step.
+  always @(memory_enable) begin
+    check_enables("change");
+  end
+
   task automatic pulse(int number);
+    check_enables($sformatf("before pulse %0d", number));
     tclk = 1'b1;
     #0.3;
+    check_enables($sformatf("after pulse %0d", number));
     if (test_mode && scan_phase_clk != 4'(1 << (number % 4))) begin
       error($sformatf("pulse %0d reached phases %b", number, scan_phase_clk));
     end
@@ -113,7 +139,9 @@ module scan_shift_tb;
     end
     #2 test_mode = 1'b1;
     #2 scan_en = 1'b1;
-    #2;
+    #0.1 shifting = 1'b1;
+    check_enables("start of shift");
+    #1.9;
 
     // shift
     // Bit k of chain c enters at pulse 4k + c/4. After pulse 4j + c/4 the chain output holds bit
@@ -171,6 +199,9 @@ module scan_shift_tb;
       end
     end
 
+    check_enables("end of shift");
+    $display("memory enables: %0d of them sampled %0d times in shift, %0d found high", MEMORY_ENABLES,
+             enable_samples, enable_highs);
     $display("start phase %0d, %0s clearing pulse: %0d tclk pulses, chains of %0d to %0d flops, %0d errors",
              start_phase, skip_clear ? "without" : "with", 4 * group_pulses, shortest,
              longest, errors);
