@@ -33,7 +33,7 @@ module lze_tb;
   localparam int BIST_PASSES = 9;
   localparam int BIST_WAIT_LIMIT = 12 * BIST_PASS_CYCLES;
 
-  // running lasts 6 + 20,484 cycles a pass, and s_axis_tready stays low 257 or 258 cycles longer
+  // running lasts 6 cycles and 20,484 a pass, and s_axis_tready is low 257 or 258 cycles longer
   localparam int BIST_START_CYCLES = 6;
   localparam int BIST_DRAINED_PASS_CYCLES = BIST_PASS_CYCLES + 4;
   localparam int BIST_READY_EXTRA_CYCLES = 257;
