@@ -107,12 +107,13 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # bounded rather than timed against a clock in func. The test modes time rst_n against tclk in
 # capture and against the phase of group 2 in shift, with no delay outside, and it missed that hold
 # by 38.7 ps and 61.4 ps (run signoff-2). Its hold is therefore repaired here against tclk, as in
-# capture. presetn keeps no hold check here: timed against the phase of group 2, a session that
-# reported paths from it did not end within 20 minutes.
+# capture. Both test modes time presetn against the mean arrival of the phase of group 2, where it
+# missed hold by 49.8 ps (run signoff-3), so it is repaired against that arrival. Paths from presetn
+# are never reported with -from, since such a report did not end within 20 minutes.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports presetn]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk pclk}]
+set_false_path -hold -from [get_ports {rst_n presetn}] -to [get_clocks {clk pclk}]
 set_input_delay {*}$tclk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival tclk_phase2] -min 0 [get_ports presetn]
 
 # crossings
 # clk and pclk are asynchronous. Every path between them ends at a synchroniser or at a

@@ -48,9 +48,11 @@ set_cts_config -skip_nets [lmap net $test_clock_nets {$net getName}]
 # tree
 # The four group muxes and the clock gates stand between the trunk and the registers. The builder
 # builds a tree below each of them and then balances their mean latencies with delay buffers.
-# Level balancing is obsolete in this OpenROAD (CTS-0132) and is not asked for.
+# Level balancing is obsolete in this OpenROAD (CTS-0132) and is not asked for. Leaves of 20 sinks
+# within 40 um reached 68 ps of slew at TT against the limit of 60 ps (31 clock pins, run
+# signoff-3), so leaves take 16 sinks within 30 um.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
 # clock mux clones
@@ -169,6 +171,51 @@ foreach entry $memory_clock_pins {
         [[$iterm getMTerm] getName] [$buffer getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# test clock port
+# tclk gets no tree from the builder (above), so a port buffer and one buffer beside its ten loads
+# (the phase gates, the phase counter and the group muxes) are placed here. Both lie ahead of every
+# mux, so the latencies that the builder balanced below them stay as they are.
+set tclk_net [$block findNet tclk]
+set tclk_loads {}
+foreach iterm [$tclk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend tclk_loads $iterm
+    }
+}
+if {![llength $tclk_loads]} {
+    error "tclk has no loads"
+}
+set port_box [[lindex [[lindex [$tclk_net getBTerms] 0] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $tclk_loads {lindex [pin_point $iterm] 0}]] / [llength $tclk_loads]}]
+set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $tclk_loads {lindex [pin_point $iterm] 1}]] / [llength $tclk_loads]}]
+set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set port_buffer [odb::dbInst_create $block $tree_master clkbuf_tclk_port]
+$port_buffer setLocation $port_x $port_y
+$port_buffer setPlacementStatus PLACED
+set port_net [odb::dbNet_create $block clknet_tclk_port]
+$port_net setSigType CLOCK
+[$port_buffer findITerm A] connect $tclk_net
+[$port_buffer findITerm Y] connect $port_net
+
+set leaf_buffer [odb::dbInst_create $block $tree_master clkbuf_tclk_leaf]
+$leaf_buffer setLocation $load_x $load_y
+$leaf_buffer setPlacementStatus PLACED
+set leaf_net [odb::dbNet_create $block clknet_tclk_leaf]
+$leaf_net setSigType CLOCK
+foreach iterm $tclk_loads {
+    $iterm disconnect
+    $iterm connect $leaf_net
+}
+[$leaf_buffer findITerm A] connect $port_net
+[$leaf_buffer findITerm Y] connect $leaf_net
+puts [format "tclk: port buffer at %.1f %.1f um, leaf buffer at %.1f %.1f um for %d loads" \
+    [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y] [ord::dbu_to_microns $load_x] \
+    [ord::dbu_to_microns $load_y] [llength $tclk_loads]]
+
 # propagated clocks
 set ::clock_tree_built 1
 read_sdc [file join $project_root constraints lze_flow.sdc]
@@ -257,6 +304,36 @@ if {$others_mean > $apb_mean} {
 }
 puts [format "phase 2 latency after %d buffers: pclk registers %.1f ps, others %.1f ps" $pclk_delays \
     [expr {$apb_mean * 1e12}] [expr {$others_mean * 1e12}]]
+
+# clock pin slew
+# A few registers hang on long branch nets of the tree. On the placement estimate their clock pins
+# read up to 118 ps of slew at the typical corner, whose limit is 60 ps, and the estimate read 1.4
+# to 1.8 times sign-off's routed figure on the tree of run clean-3. Pins over 75 ps at the slow
+# corner get a buffer of their own for each net, at their centre.
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 75.0} {
+        dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set slew_buffers 0
+dict for {net_name pins} $slow_clock_pins {
+    set points [lmap pin $pins {pin_point [sta::sta_to_db_pin $pin]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+    incr slew_buffers
+}
+foreach net [$block getNets] {
+    if {[string match clknet_slew_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+estimate_parasitics -placement
+puts "clock pin slew: [llength [concat {*}[dict values $slow_clock_pins]]] pins over 75 ps on [dict size $slow_clock_pins] nets, $slew_buffers buffers"
 
 report_clock_latency -clocks {clk pclk tclk}
 report_corner_slack "after the tree"
