@@ -432,10 +432,15 @@ Clock tree
 ~~~~~~~~~~
 
 The clock tree stage (``flow/cts.tcl``) builds the tree on the placed database. ``clk`` and ``pclk`` drive
-trees of BUFx12_ASAP7_75t_L buffers, with sinks clustered 20 at a time within 40 um, and the clock wires are
-estimated on M5, where most of them are routed. The tree builder balances the mean latency below each clock
-root with delay buffers, through the group muxes. ``tclk`` and the four phase nets get no tree of their own,
+trees of BUFx12_ASAP7_75t_L buffers, with sinks clustered 16 at a time within 30 um, and the clock wires are
+estimated on M5, where most of them are routed. Leaves of 20 sinks within 40 um reached 79 ps of clock pin slew
+at TT against the limit of 60 ps (run ``signoff-3``). The tree builder balances the mean latency below each clock
+root with delay buffers, through the group muxes. ``tclk`` and the four phase nets get no tree from the builder,
 because their balancing put hundreds of delay buffers into the trees that ``clk`` shares (run record Third pass).
+Instead ``tclk`` gets a port buffer and one leaf buffer beside its ten loads (the phase gates, the phase counter
+and the group muxes). Both lie ahead of every mux, so they add the same latency to every test clock path.
+Clock pins that still read over 75 ps of slew at the slow corner on the placement estimate get a buffer of their
+own for each net, at their centre.
 The twelve macro clock pins are taken off their nets before the tree is built, because the tree builder would
 otherwise give the macros a tree of their own, clocked ahead of their registers, which costs hold buffers on
 every macro input. After the tree each macro clock pin gets a buffer of its own beside the leaf buffer of its
@@ -452,7 +457,9 @@ clone is removed before the macro clock pins are joined.
 
 Repair then runs with propagated clocks at the slow and fast corners, setup first and then hold with a 15 ps
 margin. A hold buffer is placed ahead of the failing load pins only, so a shift hold miss is mended on the
-scan-in net and the functional loads of the same flop output keep their timing.
+scan-in net and the functional loads of the same flop output keep their timing. The test modes time ``rst_n``
+against ``tclk`` and ``presetn`` against the mean arrival of ``tclk_phase2``, so the flow SDC gives both resets
+those hold checks, and their synchronisers' first stages get their hold buffers here.
 
 The flow repairs with one SDC (``constraints/lze_flow.sdc``) in which ``scan_en`` and ``test_mode`` are free, so
 that every clock gate passes its clock and shift hold is repaired, and sign-off reads one SDC for each mode.
@@ -710,8 +717,8 @@ which leaves at least 15.0 um at the north. ``u_output_fifo`` is placed against 
 Keep-out
    A 30 by 30 um square at the northeast corner of the die, x from 252 to 282 um and y from 158 to 188 um, holds
    the chip's process and thermal monitor. It covers 27.504 by 27.76 um (763.5 um2) of the core. It has a
-   placement blockage and an obstruction on every routing layer, M8 and M9 included, so the power straps stop
-   short of it. The strip of the east band between the literal band (east edge 244.078 um) and the keep-out is
+   placement blockage and an obstruction on every routing layer, M8 and M9 included. Only the supply straps on
+   M8 and M9 cross it (section Power). The strip of the east band between the literal band (east edge 244.078 um) and the keep-out is
    7.922 um wide, and because it is under 14 um wide it gets a placement blockage from y = 158 um to the core
    top. The rows above y = 158 um are cut back to x = 244.078 um, so that no tap or endcap lands in the keep-out
    or the strip.
@@ -1146,7 +1153,7 @@ IR load
 The draw is estimated at 60 to 80 mW before the factor. The SRAM share in the workload, with all 12 macros
 active, is 7 x 1.5 + 1.5 + 2 x 2.5 + 2 x 4 = 25 mW. In shift the SRAMs are disabled and the draw is that of the
 scan flops, a quarter of which switch on each ``tclk`` edge. At 1.25 times 80 mW the IR load is 100 mW, which is
-159 mA a rail at 0.63 V, about 14 mA a bump (11 VDD and 12 VSS bumps feed the grid, section Power), and
+159 mA a rail at 0.63 V, about 13 mA a bump (12 VDD and 12 VSS bumps feed the grid, section Power), and
 1.89 W/mm2 over the 0.0530 mm2 die. The limit is 3% of 0.63 V,
 18.9 mV a rail. These are estimates until the ``workload`` activity and the shift simulation give the power of
 the placed design.
@@ -1236,11 +1243,13 @@ that crossed the ports.
        on and compares.
      - Reset of the ``pclk`` domain alone
    * - ``bist_faults``
-     - A clean one-background run and a clean run on all nine backgrounds, then a one-background run with a
-       stuck-at fault in each macro in turn, which must set exactly that macro's flag. Each run's length is
-       checked as 1 or 9 passes of 20,480 cycles. After every run ``STATUS`` reads 0x5 and, 400 cycles later,
-       0x4. A block of ``o1_rep_restart`` follows the clean runs and every fault run and compares.
-     - BIST flags and their bit order, background count, O3 after BIST
+     - A clean one-background run, then coupling pairs within a word of 39, 64 and 256 bits (in ``u_chain1``,
+       ``u_heads`` and ``u_literal1``) on background 0 alone, which must set no flag, and on all nine
+       backgrounds, which must set flags 0x150, then a one-background run with a stuck-at fault in each macro in
+       turn, which must set exactly that macro's flag. In every run ``s_axis_tready`` must stay low for
+       263 + 20,484 x P cycles or one more, for P passes. After every run ``STATUS`` reads 0x5 and, 400 cycles
+       later, 0x4. A block of ``o1_rep_restart`` follows the clean runs and every fault run and compares.
+     - BIST flags and their bit order, background count, coupling within a word, O3 after BIST
    * - ``bist_traffic``
      - A one-background start while ``workload`` block 0 is fully accepted and its output waits with
        ``m_axis_tready`` low. ``o5_literal_context`` is offered and must not start, a second start is written,
