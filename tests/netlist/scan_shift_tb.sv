@@ -154,8 +154,10 @@ module scan_shift_tb;
       group = number % 4;
       step = number / 4;
 
-      for (int chain = 4 * group; chain < 4 * group + 4; chain++) begin
-        scan_in[chain] = pattern[chain][step];
+      // The other groups' scan inputs take random bits on every pulse, so a flop that takes its
+      // scan input on another group's phase loses the pattern, at the head of a chain too.
+      for (int chain = 0; chain < 16; chain++) begin
+        scan_in[chain] = chain / 4 == group ? pattern[chain][step] : 1'($urandom);
       end
       pulse(number);
 
