@@ -6,12 +6,15 @@ CHECK_CTS ?= $(BUILD)/cts.odb
 CHECK_SYNTH ?= $(BUILD)/synth/lze.v
 CHECK_WORK ?= build/checks
 SHIFT_POWER_DB ?= $(BUILD)/final/lze.odb
+IR_LOAD_REPORT ?= build/signoff/lze/report.json
+IR_LOAD_GRID ?= $(BUILD)/pdn.odb
 
-.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist shift-power floorplan-faults
+.PHONY: checks slvt-share hold-buffers scan-shift four-state bist-netlist bist-database ir-load shift-power
+.PHONY: faults floorplan-faults netlist-faults ir-load-faults
 
 checks:
 	@mkdir -p $(CHECK_WORK); status=0; \
-	for check in slvt-share hold-buffers scan-shift four-state bist-netlist; do \
+	for check in slvt-share hold-buffers scan-shift four-state bist-netlist bist-database ir-load; do \
 		$(MAKE) --no-print-directory $$check > $(CHECK_WORK)/$$check.log 2>&1 || status=1; \
 		grep -E '^[a-z -]+: (PASS|FAIL)' $(CHECK_WORK)/$$check.log || { echo "$$check: FAIL, no verdict"; status=1; }; \
 	done; \
@@ -32,9 +35,25 @@ four-state:
 bist-netlist:
 	@tests/netlist/bist_netlist.sh $(CHECK_SYNTH) $(CHECK_WORK)/bist
 
+bist-database:
+	@tests/netlist/bist_netlist.sh $(CHECK_PLACE) $(CHECK_WORK)/bist_database
+
+# The IR load takes the workload's power from the sign-off report, which must come from a run on
+# SHIFT_POWER_DB, so it is judged only after signoff has run on that database.
+ir-load:
+	@scripts/checks/ir_load $(IR_LOAD_REPORT) $(SHIFT_POWER_DB) $(IR_LOAD_GRID) $(CHECK_WORK)/ir_load
+
 shift-power:
 	@tests/netlist/shift_power.sh $(SHIFT_POWER_DB) $(CHECK_WORK)/shift_power
 
-# the floorplan check against copies of CHECK_DB with one bad signal wire each
+# the project's checks against bad inputs made from the same databases
+faults: floorplan-faults netlist-faults ir-load-faults
+
 floorplan-faults:
 	@scripts/checks/floorplan_faults $(CHECK_DB) $(CHECK_WORK)/floorplan_faults
+
+netlist-faults:
+	@tests/netlist/netlist_faults.sh $(CHECK_PLACE) $(CHECK_WORK)/netlist_faults
+
+ir-load-faults:
+	@scripts/checks/ir_load_faults $(IR_LOAD_REPORT) $(SHIFT_POWER_DB) $(CHECK_WORK)/ir_load_faults
