@@ -100,6 +100,7 @@ picture: $(BUILD)/place.odb
 	$(OPENROAD) scripts/write_def.tcl > $(BUILD)/def.log 2>&1 || (tail -5 $(BUILD)/def.log; false)
 	python3 scripts/layout_picture.py $(BUILD)/place.def runs/place.png 900
 include flow/backend.mk
+include flow/picture.mk
 
 # sign-off feed points, regenerated from the grid
 power-sources: $(BUILD)/pdn.odb
