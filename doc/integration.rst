@@ -4,65 +4,136 @@ Peppermint-LZE integration notes
 Peppermint-LZE is one LZMA compression engine, hardened flat as the block ``lze`` in ASAP7 and placed 32 times on
 the storage offload chip. It takes blocks from the router on its west edge and sends streams to the DMA across
 the die from its east edge. Its ports, registers and reset behaviour are specified in Peppermint-LZE interface,
-and its structure in Peppermint-LZE specification.
+and its structure in Peppermint-LZE specification. The design is not signed off yet, and its open items stand in
+the README.
 
-Outline
--------
+Hand-off views
+--------------
 
-The die is a rectangle 1.5 times as wide as high, 282 by 188 um. The size comes from the placed area of the
-first synthesis (Peppermint-LZE specification, section Sizes and margins) and is fixed at RTL freeze from the
-routed area of the first full pass. A 30 by 30 um square at the northeast corner is kept
-free of the block's cells and wires for the chip's process and thermal monitor. Because the square touches the
-north and east edges, the chip reaches the monitor from outside the block. The square is obstructed on every
-routing layer, M8 and M9 included, so the block's power straps stop short of it.
-
-Signals stay on M7 and below inside the block, and M8 and M9 carry only power.
+``make views`` writes the views from the final database, ``build/flow/final/lze.odb``, which is the database after
+the ECO, into ``build/flow/views``. ``make view-checks`` then checks them against that database (section Checks of
+the views). The views are build output and are not kept in the repository. The figures in these notes come from
+the views of the ECO database of run ``clean-3``, written by the present flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 24 76
+
+   * - File
+     - Content
+   * - ``lze.gds``
+     - Copy of the stream of the final database. The memory macros are empty cells, since the kit's fakeram
+       views have no layout.
+   * - ``lze.lef``
+     - Abstract, class BLOCK, 282 by 188 um. Signal pins as placed, supply pins ``VDD`` and ``VSS`` with the
+       block's whole grid, and an obstruction over the whole outline on every layer that the block uses (M1 to
+       M9 and Pad), so the keep-out is obstructed on all of them.
+   * - ``lze_slow.lib``, ``lze_typical.lib``, ``lze_fast.lib``
+     - Timing model of the ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written
+       in a session with that corner alone (section Timing model)
+   * - ``lze_pins.csv``
+     - Every signal pin with its direction, edge, layer and centre in um, counter-clockwise from the southwest
+       corner, written by ``scripts/views/pin_order.tcl``
+   * - ``lze.v``
+     - Netlist of the final database, scan stitched, with the macros as instances and without fill, taps or
+       supply connections
+   * - ``lze_slow.spef``, ``lze_typical.spef``, ``lze_fast.spef``
+     - Parasitics extracted from the final database. The kit has one set of extraction rules, so the three files
+       are the same.
+   * - ``lze_func.sdc``, ``lze_shift.sdc``, ``lze_capture.sdc``
+     - Sign-off constraints of each mode as read at SS on the final database, in ps and fF. Each port budget
+       names the register nearest its clock's mean arrival as its reference pin, so the files need none of the
+       signoff command's helpers.
+
+Outline and pins
+----------------
+
+The die is a rectangle 1.5 times as wide as high, 282 by 188 um. The size comes from the placed area of the
+first synthesis (Peppermint-LZE specification, section Sizes and margins) and is fixed at RTL freeze from the
+routed area of the first full pass. A 30 by 30 um square at the northeast corner, x from 252 to 282 um and y from
+158 to 188 um, is kept free of the block's cells and signal wires for the chip's process and thermal monitor.
+Because the square touches the north and east edges, the chip reaches the monitor from outside the block. In the
+final database the square is obstructed on every routing layer. The abstract obstructs the whole outline, so the
+chip places the monitor over the block's corner as an overlap that it allows, and routes to it only from beyond
+the north and east edges.
+
+Signals stay on M7 and below inside the block, and M8 and M9 carry only power. Pins are on M4 at the west and
+east edges and on M5 at the south edge. Pins of a bus follow its bit order, and every port register sits beside
+its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 16 24
 
    * - Interface
      - Edge
+     - Range on the final database (um)
+     - Pins
      - Neighbour
    * - Input stream
-     - west, mid-height
+     - west
+     - y = 59.9 to 128.5
+     - 131
      - Router, adjacent
    * - Output stream
      - east, below the keep-out
+     - y = 74.7 to 113.7
+     - 75
      - DMA, across the die
    * - ``clk``, ``rst_n``
-     - south, centre
+     - south
+     - x = 140.7 to 141.2
+     - 2
      - DDR5 controller clock, chip reset
    * - APB
      - south, east half
+     - x = 156.5 to 203.5
+     - 90
      - APB interconnect
    * - Test
      - south, west half
+     - x = 10.2 to 125.9
+     - 39
      - Test controller
 
 Supply
 ------
 
-The plan rests on these assumptions about the chip's bumps:
+The grid assumes these bumps:
 
 - Bumps sit on a 50 um pitch over the whole outline and alternate VDD and VSS in both directions.
-- The first bump is at 25 um from the die's southwest corner, in x and in y.
+- The first bump is at 25 um from the die's southwest corner, in x and in y, and it is a VDD bump.
 - Each bump feeds the straps of its rail within a 20 um pad footprint.
 
 On the 282 by 188 um die this gives 24 bumps in six columns (x = 25 to 275 um) and four rows (y = 25 to 175 um),
-12 for each rail, with a VDD bump at (25, 25) um. The block's M8 and M9 straps run in VDD and VSS pairs through
-every bump row and column and midway between them. Sign-off's IR check takes its sources from these bumps, three
-points on each strap of the bump's rail under its pad, written by a script from the grid. If the chip's bump map
+12 for each rail. The block meets the chip on its M9 straps, which the abstract's ``VDD`` and ``VSS`` pins hold
+beside the rest of the grid. Sign-off's IR check takes its sources from these bumps, three points on each strap
+of the bump's rail under its pad, written by ``scripts/power_sources.tcl`` from the grid. If the chip's bump map
 differs, the sources, the grid and the IR run must be redone.
 
-The VDD bump at (275, 175) um lies over the monitor's keep-out, where the block has no strap, so it feeds nothing
-and the block is supplied by 11 VDD and 12 VSS bumps. Sign-off's IR sources leave that bump out, and the chip
-team decides whether it serves the monitor or is moved.
+In the grid of run ``clean-3`` the VDD bump at (275, 175) um lies over the keep-out, where the block has no strap,
+so it feeds nothing and the block is supplied by 11 VDD and 12 VSS bumps.
 
-The static IR drop of the block is held within 3% of 0.63 V on each rail at SS, counted from its bumps, at 1.25
-times the larger of the compressible workload and shift with random fill. Drops in the package and the chip's
-bump network add to it and belong to the chip's own share of the supply budget.
+The static IR drop of the block is held within 3% of 0.63 V on each rail at SS, counted from its bumps, at the IR
+load: 1.25 times the larger of the compressible workload and shift with random fill, with each active SRAM at
+its specified power. Drops in the package and the chip's bump network add to it and belong to the chip's own
+share of the supply budget. The grid is being redesigned, and the figures below are to be replaced by those of
+the next full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Load (to be replaced)
+     - Static drop at SS
+     - Source
+   * - IR load, 49.1 mW: the workload's 39.24 mW with the specified SRAM powers, times 1.25 (shift with random
+       fill draws 9.35 mW)
+     - VDD 3.46% (21.8 mV), over the 3% limit; VSS 2.81% (17.7 mV)
+     - grid estimate, ``scripts/ir_estimate.tcl`` on the grid of run ``clean-3``
+   * - Workload at Liberty's macro power, 43.71 mW
+     - 2.83% (17.8 mV) on the worse rail
+     - sign-off's ``ir`` check, run ``signoff-3``
 
 Clocks
 ------
@@ -92,23 +163,254 @@ Clocks
      - 100 MHz
      - a quarter period apart
 
-The block's scan ports are timed against ``scan_phase_clk`` of their group, so the test controller times
-``scan_in`` and ``scan_out`` from these outputs and not from ``tclk``. Port budgets are the specification's and
-assume a BUFx4_ASAP7_75t_R driver and a 10 fF load at every port.
+The insertion delay is the late arrival of the clock's rising edge at a register's clock pin, counted from the
+edge at the block's clock port, on the final database with its extracted parasitics and without derates. Skew is
+the spread of that arrival over the registers. Both come from ``make clock-report``
+(``scripts/views/clock_report.tcl``) on the ECO database of run ``clean-3``, one session a mode and corner. Port
+budgets count from the mean arrival, so a chip clock that reaches the block's clock port earlier than its own
+registers by the mean insertion delay puts the block's port registers in step with its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 15 15 15 15
+
+   * - Clock, registers
+     - Mode
+     - Corner
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Memory clock pins (ps)
+   * - ``clk``, 8,120
+     - func
+     - SS
+     - 457.7 to 564.2
+     - 509.3
+     - 106.5
+     - 497.8 to 558.0
+   * - ``clk``
+     - func
+     - FF
+     - 257.1 to 340.7
+     - 293.0
+     - 83.6
+     - 282.7 to 344.9
+   * - ``pclk``, 79
+     - func
+     - SS
+     - 386.0 to 388.4
+     - 387.1
+     - 2.3
+     -
+   * - ``pclk``
+     - func
+     - FF
+     - 202.3 to 204.6
+     - 203.4
+     - 2.2
+     -
+   * - ``tclk``, 8,120
+     - capture
+     - SS
+     - 436.1 to 582.3
+     - 511.9
+     - 146.2
+     - 447.0 to 558.5
+   * - ``tclk``
+     - capture
+     - FF
+     - 233.2 to 339.9
+     - 276.5
+     - 106.8
+     - 240.0 to 325.4
+   * - ``tclk_phase2``, 79 ``pclk`` registers
+     - capture
+     - SS, FF
+     - 560.8 to 563.1, 282.5 to 284.8
+     - 561.9, 283.7
+     - 2.3, 2.2
+     -
+   * - ``tclk_phase0``, 2,050
+     - shift
+     - SS, FF
+     - 464.3 to 515.1, 246.5 to 282.9
+     - 483.0, 261.9
+     - 50.8, 36.3
+     - 475.2 to 535.4, 253.4 to 315.0
+   * - ``tclk_phase1``, 2,050
+     - shift
+     - SS, FF
+     - 549.0 to 584.3, 271.4 to 300.4
+     - 566.1, 284.1
+     - 35.3, 28.9
+     - 569.9 to 577.1, 285.3 to 290.9
+   * - ``tclk_phase2``, 2,051
+     - shift
+     - SS, FF
+     - 516.8 to 623.3, 275.0 to 358.6
+     - 556.9, 299.3
+     - 106.5, 83.6
+     - 562.3 to 582.8, 300.6 to 319.2
+   * - ``tclk_phase3``, 2,048
+     - shift
+     - SS, FF
+     - 538.9 to 598.2, 294.5 to 348.5
+     - 568.6, 319.3
+     - 59.3, 54.0
+     - 587.6, 339.0
+
+The two registers of the phase counter hang on the ``tclk`` port net with no tree, at 26.5 ps at SS and 13.8 ps
+at FF, and are left out of the ``tclk`` row. A phase's insertion counts from the ``tclk`` edge that it passes.
+Each ``scan_phase_clk[g]`` follows that edge by 103.9 to 118.0 ps at SS and 51.7 to 57.9 ps at FF at the output
+buffer of its pin, so the registers of group g are clocked 380 to 460 ps at SS and 210 to 270 ps at FF, by their
+mean, after the edge that the test controller sees on ``scan_phase_clk[g]``.
+
+In shift and capture the ``pclk`` registers run on ``tclk_phase2`` beside the ``clk`` registers of group 2, and
+buffers at the APB clock mux bring their phase 2 latency to that of the others (Peppermint-LZE specification,
+section Clock tree). The shift figures are taken with ``test_mode`` held high and ``scan_en`` free, because
+OpenSTA passes no edge through a clock gate whose test enable is held at 1.
+
+Port budgets
+------------
+
+External delays are the chip's share of each path, counted from the mean clock arrival at the block's registers
+(section Clocks), with every port driven by BUFx4_ASAP7_75t_R and loaded by 10 fF. The internal budgets follow
+from them (Peppermint-LZE specification, section Port timing budgets). The minimum external delay is 0 on every
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 24 32
+
+   * - Ports
+     - Mode
+     - Clock
+     - External, in and out (ns)
+   * - ``s_axis_*``
+     - func, capture
+     - ``clk``, ``tclk``
+     - 0.5
+   * - ``m_axis_*``
+     - func, capture
+     - ``clk``, ``tclk``
+     - 0.625
+   * - ``apb_*``
+     - func, capture
+     - ``pclk``, ``tclk_phase2``
+     - 4.5
+   * - ``scan_in``, ``scan_out``
+     - func
+     - ``clk``
+     - 0.5
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``tclk_phase<c/4>``
+     - 4.0 of the 10 ns period
+   * - every other port
+     - shift, capture
+     - its own
+     - 40% of the period
+
+``rst_n`` and ``presetn`` are asynchronous at the ports in func. Each enters through a two-flop synchroniser, and
+its path to the first stage is bounded by 1.25 ns. In the test modes they are timed like the other ports of their
+group. ``test_mode`` and ``scan_en`` are static in every mode and change only while ``tclk`` is parked, so they
+carry no timed path.
+
+Timing model
+------------
+
+Each model is written by OpenSTA's ``write_timing_model`` from the flow's constraints (``constraints/lze_flow.sdc``)
+on the final database and that corner's SPEF. The constraints are read without port delays, loads, derates and
+driving cells. The model writer sets the first three aside anyway, and it would count an input's driving cell
+into every arc, which on ASAP7 makes the chip read hold from the block about 25 ps too optimistically. The chip
+applies its own derates to the model. The flow's constraints cover func and capture at once, so the model has
+arcs against ``clk``, ``pclk`` and ``tclk``:
+
+- setup and hold of every data input against the clocks that capture it, and clock to output of every output
+  against the clocks that launch it, as scalars for inputs and as tables over the load for outputs;
+- no arc on ``scan_en``, ``test_mode`` and ``apb_pprot``, which are static or unread;
+- no arc on ``scan_phase_clk``, since the model writer would take each forwarded clock's own pin as its clock. The
+  delays from ``tclk`` are given in section Clocks;
+- no shift arcs at ``scan_in`` and ``scan_out``, since their phase clocks are generated inside the block. Shift
+  timing at the scan ports is checked with ``lze_shift.sdc`` on the netlist and SPEF, against the 4.0 ns outside
+  the block;
+- on ``rst_n`` a setup arc against ``clk`` and on ``presetn`` one against ``pclk``, which stand for their 1.25 ns
+  bound, and on ``rst_n`` setup and hold against ``tclk`` from capture.
+
+The input arcs include the block's own clock insertion, so their setup values are negative and their hold values
+large: data at ``s_axis_tdata`` must stay for 298 to 366 ps at SS, and 197 to 225 ps at FF, after the edge at the
+``clk`` port.
+
+The model's clock to output is the late arrival, and it serves for hold at the chip as well. On the final
+database the early arrival lies below it by up to 46.4 ps at SS and 20.4 ps at FF on ``clk`` outputs, 29.9 and
+10.1 ps on APB outputs, and 50.3 and 22.7 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
+block's outputs must keep that margin. The model's clock to output also leaves out the capacitance of the wire
+from the block's last driver to its pin. It is therefore early by up to 8.4 ps on the stream and APB outputs, and
+by up to 27.4 ps on ``scan_out``, which its chain's last flop drives across the block. The clock pins also carry
+``min_clock_tree_path`` and ``max_clock_tree_path`` attributes from the model writer (415 to 534 ps for ``clk`` at
+SS). The block's timing was closed against the figures of section Clocks.
+
+Checks of the views
+-------------------
+
+``make view-checks`` runs these checks on the views of the build folder and fails when one of them does. Each
+was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Check
+     - Rule
+     - Result on the views of the ECO database of run ``clean-3``
+   * - ``scripts/views/check_lef``
+     - The abstract's size equals the die, every signal pin has the direction, layer and rectangles of the final
+       database, the supply pins have the database's layers and its straps on the top supply layer, every layer
+       that the block uses is obstructed, and the keep-out is obstructed on every layer that the database
+       obstructs it on.
+     - passes: 337 signal pins, 2 supply pins, keep-out obstructed on M1 to M9 and Pad
+   * - ``scripts/views/check_liberty``, SS and FF
+     - The model, read by OpenSTA around a wrapper with the block's ports, and the final database with its SPEF
+       and the model's constraints give every input's setup and hold and every output's clock to output against
+       each clock at a port. They agree within 2 ps on setup and hold, within 10 ps on clock to output, and
+       within 30 ps on clock to output at ``scan_out``, and no figure is missing on either side.
+     - passes at SS and FF: 909 figures each, setup and hold within 0.01 ps, clock to output within 24.7 ps at
+       SS and 27.4 ps at FF (``scan_out[2]``)
+
+The tolerances on clock to output allow for the wire that the model leaves out (section Timing model). They
+still catch a model with the slow clock to output at the fast corner or with a driving cell in every arc. The SS
+model of run ``clean-3`` written by the earlier flow failed the check: its clock to output lay 10.4 to 16.5 ps
+above the block's, on 184 of 215 output figures, and its forwarded clocks gave eight warnings on reading.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and is also the ARESETn of both streams, so the router and the DMA must be
-reset by the same signal. ``presetn`` resets the ``pclk`` domain. Either reset can be applied alone. Each is
-synchronised inside the block, and both may be asserted and released asynchronously. The edges from a port to its
-domain's reset, and what each port does meanwhile, are given in Peppermint-LZE interface, section Resets.
+reset by the same signal. ``presetn`` resets the ``pclk`` domain. Either reset can be applied alone while the other
+domain runs, and both may be asserted and released asynchronously. Each is synchronised by two flops on its own
+clock:
 
-After ``rst_n`` the engine clears its head table before it accepts the first beat, for at least 256 cycles. An
-access to a ``clk``-side register while ``rst_n`` holds the engine in reset waits without a time-out.
+1. Edge 1 is the first rising edge of the domain's clock at which the port is sampled low. Every register of the
+   domain takes its reset value at edge 3, and the domain's outputs are low from then on.
+2. A port that is sampled low at a single edge resets the domain for one cycle. To reset a domain, its clock must
+   run for at least three edges with the port low.
+3. When the port rises, edge 1 is the first edge at which it is sampled high, and the domain's registers make
+   their first functional update at edge 3.
+4. After ``rst_n``, the engine clears its head table before it accepts the first beat, so ``s_axis_tready`` rises
+   no earlier than 256 cycles after edge 3. After ``presetn``, an access whose SETUP phase comes in the first cycle
+   after the port rises waits until edge 3 and then completes.
 
-Test entry
-----------
+A source holds ``s_axis_tvalid`` low while ``rst_n`` is low. An access to a ``clk``-side register while ``rst_n``
+holds the engine in reset waits without a time-out. What each port does in a reset is given in Peppermint-LZE
+interface, section Resets.
+
+Test
+----
+
+The block has full scan with 16 chains in four groups. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and
+belongs to group c/4, and each chain holds 512 or 513 flops on the final database of run ``clean-3``. In shift each
+group runs on its own phase of ``tclk``, a quarter period apart, so only a quarter of the scan flops switch on any
+``tclk`` edge and the memories are disabled.
 
 The chip's test controller must:
 
@@ -123,44 +425,60 @@ The chip's test controller must:
 - reset both domains after leaving test, and make no stream or APB transfer until the resets have acted, since
   the port registers hold scan data until then.
 
-The order of the signals and the use of each ``tclk`` pulse are given in Peppermint-LZE interface, section Test
-ports. Memory BIST is run through APB in functional mode and needs no test port.
+Shift and capture
+~~~~~~~~~~~~~~~~~
 
-Hand-off views
---------------
+After entry, ``tclk`` pulse n (counting from 0) reaches phase n mod 4 and appears on ``scan_phase_clk[n mod 4]``.
+The counter runs on across changes of ``scan_en``, so the tester counts pulses from entry.
 
-The Makefile's hand-off target will produce these views from the final database. They do not exist before the
-first full pass.
+- Shift, with ``scan_en`` high: chain c samples ``scan_in[c]`` and changes ``scan_out[c]`` at the pulses of its
+  group, so one bit of every chain takes four ``tclk`` pulses, and a load of 513 bits takes 2,052 pulses, 5.13 us
+  at 400 MHz. ``scan_in`` and ``scan_out`` are timed against ``scan_phase_clk`` of their group with 4.0 ns of the
+  10 ns period outside the block.
+- Capture, with ``tclk`` parked and then ``scan_en`` low: every ``tclk`` pulse clocks the ``clk`` registers, and
+  the pulses of phase 2 (n mod 4 = 2) clock the ``pclk`` registers. The memories' chip enables are forced low in
+  shift only.
+- With ``tclk`` parked, ``scan_en`` is raised again and the result is shifted out while the next pattern is
+  shifted in.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+The order of the signals at entry and exit and the use of each ``tclk`` pulse are given in Peppermint-LZE
+interface, section Test ports.
 
-   * - View
-     - Content
-   * - GDS
-     - Layout of the block with its macros, stream-out from the final routed database
-   * - LEF
-     - Abstract with the outline, pins, obstructions over the block on M1 to M7 outside the keep-out, and the
-       supply pins on M9
-   * - Liberty
-     - Timing model of the ports for each sign-off corner, SS (0.63 V, 100 C) and FF, in func, shift and capture
-   * - Pin order
-     - Every pin with its edge, layer and position, in the order placed
-   * - Netlist
-     - Verilog of the final database, scan stitched, with the macros as instances
-   * - SPEF
-     - Parasitics extracted from the final database
-   * - SDC
-     - One file for each mode (func, shift and capture), as read by sign-off
+Memory BIST
+-----------
 
-Figures that rest on the typical-only fakeram Liberty views, such as the access paths of the macros inside the
-Liberty model, are estimates with a 10% derate.
+Memory BIST runs a word-oriented 10N March test on all 12 macros and is run through APB in functional mode. It
+needs no test port. The registers are given in Peppermint-LZE interface, section APB registers.
+
+1. Write ``BIST_CONTROL`` (0x008) with ``apb_pstrb[0]`` high and ``apb_pwdata[0]`` high: bit 0 starts the run,
+   and bit 1 selects background 0 alone. The write completes when the ``clk`` side has taken the start.
+2. The engine finishes and sends every block that it has started, and holds ``s_axis_tready`` low for later
+   blocks. The run then takes 184,362 ``clk`` cycles on all nine backgrounds, or 20,490 with one, with the engine
+   already idle.
+3. Poll ``BIST_STATUS`` (0x00C) until bit 16 (``done``) is set. Bits 11:0 are then the fail flags of the macros,
+   in the order of Peppermint-LZE interface, section Memory instances, and bit 17 (``running``) is low.
+4. The head table is cleared for 256 cycles after the run, and ``s_axis_tready`` rises after that clear.
+
+A start written while a run is pending or in progress is ignored, and a ``clk`` domain reset abandons the run.
+
+Estimates
+---------
+
+The fakeram macro views are typical only and carry no layout, so these figures are estimates, with a 10% derate
+on the macros in every mode:
+
+- every internal slack that passes through a macro, among them the chain walk and history paths of
+  Peppermint-LZE specification, section Internal loops, and sign-off's setup and hold inside the block;
+- the macro clock pins' insertion in section Clocks, which rests on the macros' clock pin capacitance;
+- the IR drop and the power, which count each active SRAM at its specified power or at Liberty's typical power.
+
+The timing models are not estimates in this sense, because every input and output is registered at the boundary
+and no port arc passes through a macro.
 
 Utilization
 -----------
 
 Two definitions are in use. The specification's utilization is the area of the standard cells (taps included,
-fill and decap excluded) and the macros over the core area less the keep-out, and it is 53% at the final
-database. Sign-off's figure divides the same area by the whole core and reads about 0.8 point lower (52.2% at
-53%). The chip team should compare its own figures with the definition that matches them.
+fill and decap excluded) and the macros over the core area less the keep-out, and it is 52.6% on the ECO
+database of run ``clean-3``. Sign-off's figure divides the same area by the whole core and reads 51.8% in run
+``signoff-3``. The chip team should compare its own figures with the definition that matches them.
