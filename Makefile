@@ -79,10 +79,10 @@ clean:
 
 # continuous integration
 # The model test, the bench with its mutants and coverage on the RTL, the flow through placement, the floorplan
-# and scan check, and signoff's early run on the placed database.
+# and scan check with its run on bad copies of the placed database, and signoff's early run on it.
 .PHONY: test model-test function early picture congestion
 
-test: model-test function check early
+test: model-test function check floorplan-faults early
 
 model-test:
 	python3 -m pytest -q model
@@ -109,8 +109,9 @@ include flow/checks.mk
 
 # sign-off
 # From a clean checkout: the RTL through every stage to the ECO's GDS and the hand-off views, the
-# project's checks on the final database, and then the signoff command's whole run. The run goes
-# ahead when a project check fails, and the target fails at the end if either did. Detailed
+# floorplan check, the signoff command's whole run, and then the project's checks on the final
+# database, since the IR load takes the workload's power from that run. Each goes ahead when an
+# earlier one fails, and the target fails at the end if any did. Detailed
 # routing starts whatever the setup slack at global route, so that every miss reaches the reports.
 .PHONY: signoff
 signoff: ROUTE_SETUP_LIMIT = none
@@ -118,7 +119,8 @@ signoff: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \
-		CHECK_WORK=build/checks/final || status=1; \
 	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \
+		SHIFT_POWER_DB=$(BUILD)/final/lze.odb IR_LOAD_REPORT=build/signoff/lze/report.json \
+		CHECK_WORK=build/checks/final || status=1; \
 	exit $$status
