@@ -100,6 +100,7 @@ picture: $(BUILD)/place.odb
 	$(OPENROAD) scripts/write_def.tcl > $(BUILD)/def.log 2>&1 || (tail -5 $(BUILD)/def.log; false)
 	python3 scripts/layout_picture.py $(BUILD)/place.def runs/place.png 900
 include flow/backend.mk
+include flow/views.mk
 include flow/picture.mk
 
 # sign-off feed points, regenerated from the grid
@@ -118,6 +119,7 @@ signoff: ROUTE_SETUP_LIMIT = none
 signoff: $(BUILD)/eco.odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
 	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \

@@ -5,23 +5,20 @@ ROUTE_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/d
 FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/backend.mk
 ECO_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl \
 	constraints/lze_func.sdc constraints/lze_shift.sdc constraints/lze_capture.sdc
-VIEWS_INPUTS := flow/common.tcl flow/views.tcl constraints/lze_flow.sdc
 
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_global_route = $(GLOBAL_ROUTE_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
-INPUTS_views = $(VIEWS_INPUTS)
 
-.PHONY: cts global-route route final eco views
+.PHONY: cts global-route route final eco
 
 cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 eco: $(BUILD)/eco.odb
-views: $(BUILD)/views/lze.lef
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
@@ -70,11 +67,3 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/final.odb
 	$(call stream,$(BUILD)/final/lze.def,$(BUILD)/final/lze.gds,$(BUILD)/eco_stream.log)
 	cp $(BUILD)/final/lze.gds $(BUILD)/eco.gds
 
-# views, one session a corner
-# With several corners loaded, a fast view would take the slow corner's clock-to-output.
-$(BUILD)/views/lze.lef: $(BUILD)/views.inputs $(BUILD)/eco.odb
-	mkdir -p $(BUILD)/views
-	for corner in slow fast typical; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || \
-			{ tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
