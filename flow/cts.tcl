@@ -51,9 +51,12 @@ set_cts_config -skip_nets [lmap net $test_clock_nets {$net getName}]
 # Level balancing is obsolete in this OpenROAD (CTS-0132) and is not asked for. Leaves of 20 sinks
 # within 40 um reached 68 ps of slew at TT against the limit of 60 ps (31 clock pins, run
 # signoff-3), so leaves take 16 sinks within 30 um.
+# The tree's 160 root nets get no double-spacing rule. With it, global routing of this tree left
+# one GCell over capacity on M6 and stopped the flow (runs trial-5 and trial-6), and none without
+# it (trial-7); the ECO's router also read the rule's tapered pin vias as 571 violations (run clean-3).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-    -repair_clock_nets
+    -repair_clock_nets -apply_ndr none
 
 # clock mux clones
 # The tree builder clones a clock gate whose sinks lie far apart. In run clean-1 it cloned the
