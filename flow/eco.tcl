@@ -157,7 +157,6 @@ read_db $input
 set_routing_resources
 set block [ord::get_db_block]
 remove_fillers
-global_route -start_incremental
 report_hold_buffers
 
 # legalise
@@ -230,10 +229,15 @@ foreach net [$block getNets] {
 puts "non-default rules taken off: $ruled nets"
 
 # route the changes
+# Every net is routed globally again, since the repairs ran in sessions before this one, where an
+# incremental global route tracks only the nets that change in its own session. Incrementally,
+# 299 nets that the repairs had made, whose cells stayed in place, got no guides, and the router
+# left them without a wire and reported no violation.
+global_route -congestion_report_file [file join $build_dir eco_congestion.rpt]
+
 # The router can stop with DRT-1231 on a pin beside the edits whose net was not touched (the SI pin
 # of u_packer.m_axis_tdata[61] in run eco-3). The wires of each such pin's net then go as well,
 # and the router starts again.
-global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
 set drc_report [file join $build_dir eco_drc.rpt]
 set released {}
 for {set attempt 1} {1} {incr attempt} {
@@ -272,6 +276,18 @@ if {[llength $counts] == 0} {
 }
 puts "router violations: [lindex $counts end]"
 
+# nets without wires
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "detailed route: [llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
+}
+
 # fill
 set fillers {}
 foreach flavour $flavours {
@@ -283,6 +299,7 @@ check_placement -verbose
 
 # The database is written before extraction, which drops the router's patches.
 save_stage eco
+file mkdir [file join $build_dir final]
 write_db [file join $build_dir final lze.odb]
 write_def [file join $build_dir final lze.def]
 

@@ -82,7 +82,7 @@ if {$::env(LZE_ECO_SPEF_STALE)} {
 # Nets that the ECO has not changed keep their extracted values. A changed net's SPEF entry holds
 # the wire that it had before the edits, where the second pass read 37 slew violations after the
 # first had repaired them all, so those entries are left out, and the placement estimate stands in
-# for changed and new nets.
+# for changed and new nets. A SPEF that is current is read alone, as sign-off reads it.
 proc write_spef_without {spef output skipped} {
     set channel [open $spef]
     set text [read $channel]
@@ -118,7 +118,9 @@ proc write_spef_without {spef output skipped} {
 
 set spef [file join $build_dir eco_timing_[pid].spef]
 set left_out [write_spef_without $::env(LZE_ECO_SPEF) $spef $changed]
-estimate_parasitics -placement
+if {$::env(LZE_ECO_SPEF_STALE)} {
+    estimate_parasitics -placement
+}
 read_spef $spef
 puts "changed nets: [dict size $changed], SPEF entries left out: $left_out"
 
