@@ -100,6 +100,7 @@ picture: $(BUILD)/place.odb
 	$(OPENROAD) scripts/write_def.tcl > $(BUILD)/def.log 2>&1 || (tail -5 $(BUILD)/def.log; false)
 	python3 scripts/layout_picture.py $(BUILD)/place.def runs/place.png 900
 include flow/backend.mk
+include flow/post_route.mk
 include flow/views.mk
 include flow/picture.mk
 
@@ -109,14 +110,14 @@ power-sources: $(BUILD)/pdn.odb
 include flow/checks.mk
 
 # sign-off
-# From a clean checkout: the RTL through every stage to the ECO's GDS and the hand-off views, the
+# From a clean checkout: the RTL through every stage to the ECO, the post-route repair and the hand-off views, the
 # floorplan check, the signoff command's whole run, and then the project's checks on the final
 # database, since the IR load takes the workload's power from that run. Each goes ahead when an
 # earlier one fails, and the target fails at the end if any did. Detailed
 # routing starts whatever the setup slack at global route, so that every miss reaches the reports.
 .PHONY: signoff
 signoff: ROUTE_SETUP_LIMIT = none
-signoff: $(BUILD)/eco.odb
+signoff: $(BUILD)/post_route.odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
