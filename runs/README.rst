@@ -320,3 +320,83 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,606.3 without taps
      - ``third_pass.rst``
+   * - power-grid trials
+     - 49e5083 to 7f8eaf2, floorplan of clean-3
+     - power grid and IR estimate at the IR load
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - ``power_grid.rst``
+   * - mutants-coupling
+     - d94c10a
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
+   * - trial-2, trial-2b
+     - fd176b3, scan database of clean-3
+     - placement with trees on nets over 300 and over 48 loads
+     - -9.3, -23.7
+     - -133.1, -130.5
+     - not judged
+     - not routed
+     - not routed
+     - 
+     - ``closure.rst``
+   * - trial-3 to trial-6
+     - 985c794 to be2a119, placements of clean-3 and trial-6
+     - clock tree and repair
+     - -15.0 to -13.0 (after repair)
+     - -66.2 to -44.8
+     - +10.6 to +3.7 (SS), +3.7 to -4.8 (FF)
+     - GCell over capacity on M6 (trial-5, trial-6)
+     - not routed
+     - 
+     - ``closure.rst``
+   * - trial-7
+     - 7fbfd8c flow on the placement of trial-6
+     - global route, clock balance and repair
+     - 0.0 (after one repair round)
+     - 0.0
+     - -15.3 (SS), -19.5 (FF), left to the ECO
+     - 0
+     - not routed
+     - 
+     - ``closure.rst``
+   * - eco-5
+     - 8f0050b, final database of clean-3
+     - ECO in every mode and corner, routed
+     - -117.3 (after routing, 299 nets without wire)
+     - 
+     - +3.5 (capture, FF)
+     - 0
+     - 0 (router's count)
+     - 
+     - ``closure.rst``
+   * - clean-4
+     - 382d06d
+     - make signoff from an empty build folder, to the end, with the project's checks
+     - +10.8 (extracted, after the ECO)
+     - 0.0
+     - +8.3 (SS), -3.1 (FF) on the ECO's own table
+     - 0
+     - 0 (router's count after detailed routing), 316 after the ECO
+     - 8,644.0 without taps
+     - ``closure.rst``
+   * - signoff-4
+     - 382d06d, ECO database of clean-4
+     - whole sign-off run, every mode and corner
+     - +10.8
+     - 0.0
+     - +3.2 (capture, SS)
+     - 0
+     - 0 (DRC); 2 nets open (routing, LVS)
+     - 8,644.0 without taps
+     - ``closure.rst``

@@ -4,88 +4,100 @@ Peppermint-LZE is one of the 32 LZMA compression engines of a storage offload ch
 storage blocks of up to 8 KB on a 128-bit AXI4-Stream and returns each as a raw LZMA stream (lc=3, lp=0, pb=2,
 ended by the end-of-stream marker) on a 64-bit AXI4-Stream, which a standard LZMA1 decoder with an 8 KB
 dictionary accepts. The block is one flat level, `lze`, in ASAP7 at 800 MHz, with 12 SRAM macros, full scan
-with staggered shift on four phase clocks, and memory BIST. The design is not signed off yet.
+with staggered shift on four phase clocks, and memory BIST. The design is not signed off: the release build
+`clean-4` met every timing item of sign-off in every mode and at every corner, and two routing misses remain
+(section What is closed and what is open).
 
-![Routed layout](runs/route.png)
+![Layout of run clean-4](runs/layout.png)
 
-The layout of run `clean-3` after routing, fill and the ECO (see the table of runs): the memory columns of the
-floorplan bands (chain links, history, probabilities, output FIFO), the cells and fill in green, the signal
-layers M2 to M7, the M8 and M9 power pairs, and the keep-out at the northeast corner.
+The layout of run `clean-4` from its final DEF after the ECO (`make layout-picture`): the 12 macros in sand,
+named by wrapper, standard cells coloured by unit (gates without a unit in their name take the unit of the cells
+on their nets), the M8 and M9 straps with VDD in dark red and VSS in light red, and the hatched keep-out at the
+northeast corner.
 
 ## Targets
 
-Measured figures name the run that gave them. Runs are listed in `runs/README.rst`; the first full pass is in
-`runs/full_pass.rst`, and the release build `clean-3` with its sign-off run `signoff-3` in `runs/third_pass.rst`.
+Measured figures name the run that gave them. Runs are listed in `runs/README.rst`. The release build `clean-4`
+(`make signoff` from a fresh clone of commit 382d06d) and its sign-off run `signoff-4` are recorded in
+`runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-3` (bench, goals) |
-| compressible workload | recorded | 8.675 cycles a byte | `signoff-3` (bench) |
+| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-4` (bench, goals) |
+| compressible workload | recorded | 8.675 cycles a byte | `signoff-4` (bench) |
 | streams decoded by liblzma | every case | every case | `make model-test` |
-| bench, mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | `signoff-3` |
-| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-3`, `function` (CI) |
-| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-3` (gatesim) |
-| final netlist against synthesis | proved equal | proved | `signoff-3` (equiv) |
-| final netlist against the RTL | proved equal | every item passes | `signoff-3` (rtl) |
-| setup, func, SS, routed | no negative slack | -8.7 ps, 11 endpoints (TNS -66.5 ps); met at TT and FF and in shift and capture | `signoff-3` |
-| hold, all modes and corners, routed | no negative slack | not met: -49.8 ps from `presetn` in shift at SS (one endpoint), -38.9 ps in capture; func and outputs met | `signoff-3` |
-| slew, capacitance | Liberty's and the SDC's limits | slew: 24 pins over 0.32 ns at SS (worst 0.347 ns); capacitance met | `signoff-3` |
-| clock slew, port skew, clock tree | sign-off's limits | 31 clock pins over 60 ps at TT (worst 79.4 ps); port skew met; `tclk` drives the phase counter with no tree or port buffer | `signoff-3` |
-| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.6% (8,842.1 um2 of cells with taps, 17,509.7 um2 of macros) | `clean-3`, `scripts/area_report.tcl` |
-| SLVT share of cells | at most 25% | 11.80% on the final database | `clean-3`, `make checks` |
-| hold buffers | under 8% of cell area | 2.59% on the final database | `clean-3`, `make checks` |
-| static IR drop at the workload's power, SS | within 3% per rail | 2.83% at 43.71 mW | `signoff-3` (ir, power) |
-| static IR drop at the IR load (1.25 x the larger of workload and shift, specified SRAM powers) | within 3% per rail | not met: VDD 3.46%, VSS 2.81% at 49.1 mW (workload 39.24 mW with the specified SRAM powers; shift 9.35 mW) | grid estimate on the grid of `clean-3`, `make shift-power` |
-| scan groups and chains | balanced within 5% | 16 chains of 512 or 513 flops, four groups of 2,048 to 2,050 | `clean-3`, `make check` |
-| routing overflow | none | none at every global route | `clean-3` |
-| DRC, LVS (pins and nets), antennas | clean | DRC, LVS and the router's checker pass; the kit has no antenna rules | `signoff-3` |
-| hand-off views | GDS, LEF, Liberty per corner, pin order, netlist, SPEF, SDC | written from the ECO database, one corner a session | `clean-3` |
-| congestion map | recorded | `runs/congestion.png`, no GCell over capacity, 62% mean usage | `clean-3`, `make congestion` |
-| scan shift simulation of the stitched netlist | every chain shifts, each group on its own phase | passes on the final database, from every start of the phase counter, with the check of commit c89ef3d | `clean-3` database, `make checks` |
-| BIST on the synthesised netlist, one background | correct status for every macro | passes, clean and with a fault in each macro | `make checks` |
-| four-state reset simulation (Icarus) | no unknown control output | passes | `make checks` |
+| bench, mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff-4` |
+| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-4`, `function` (CI) |
+| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-4` (gatesim) |
+| final netlist against synthesis and against the RTL | proved equal | proved, every `rtl` item passes | `signoff-4` (equiv, rtl) |
+| setup, every mode, SS, TT and FF, routed | no negative slack | met: func +10.8 ps at SS, +277.4 at TT, +363.9 at FF; shift +1,040.9 and capture +999.9 ps at SS | `signoff-4` |
+| hold, every mode, SS, TT and FF, routed | no negative slack | met: func +23.4, +18.7, +9.1 ps; shift +34.6, +24.0, +9.1 ps; capture +3.2, +12.6, +8.0 ps (SS, TT, FF); outputs met | `signoff-4` |
+| slew, capacitance | Liberty's and the SDC's limits | not met: 17 pins over 0.32 ns at SS (worst 0.381 ns at `_92989_/A`); capacitance met | `signoff-4` |
+| clock slew, port skew, clock tree | sign-off's limits | met: clock pins 53.8 ps at most at TT (60 ps); `clk` port registers within 25.5 ps of their mean at SS (62.5 ps); `tclk` buffered | `signoff-4` |
+| insertion delay, mean at the registers | recorded | `clk` 513.2, 371.4, 293.5 ps; `pclk` 383.3, 267.4, 201.5 ps (SS, TT, FF) | `signoff-4` |
+| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.7% (8,879.8 um2 of cells with taps, 17,509.7 um2 of macros) | `clean-4`, `scripts/area_report.tcl` |
+| outline | 282 x 188 um, 52,500 to 53,016 um2, 1.49 to 1.51 | 282 x 188 um, 53,016 um2, 1.5 | `signoff-4` (goals) |
+| cells | recorded | 56,766 cells, 8,644.0 um2 without taps | `clean-4` |
+| SLVT share of cells | at most 25% | 11.71% | `clean-4`, `make checks` |
+| hold buffers | under 8% of cell area | 2.38% | `clean-4`, `make checks` |
+| power, func workload and shift | recorded | 44.21 mW in func (29.75 mW of it in Liberty's macro power), 9.36 mW in shift with random fill | `signoff-4` (power), `clean-4` (`make checks`) |
+| static IR drop at the workload's power, SS | within 3% per rail | 2.06% at 44.21 mW | `signoff-4` (ir) |
+| static IR drop at the IR load (1.25 x the larger of workload and shift, specified SRAM powers) | within 3% per rail | VDD 2.59%, VSS 2.29% at 49.3 mW (project's estimate) | `clean-4`, `make checks` |
+| scan groups and chains | balanced within 5% | 16 chains of 512 or 513 flops, four groups of 2,048 to 2,050 | `clean-4`, `make check` |
+| routing overflow | none | none at every global route | `clean-4` |
+| DRC, LVS, antennas | clean | DRC passes; LVS and the router check find 2 nets open (`net7550`, `_26990_`); the kit has no antenna rules | `signoff-4` |
+| hand-off views | GDS, LEF, Liberty per corner, pin order, netlist, SPEF, SDC | written from the final database, one corner a session; LEF and Liberty checks pass | `clean-4`, `make views view-checks` |
+| scan shift simulation of the final netlist | every chain shifts, each group on its own phase, memories disabled | passes from every start of the phase counter, 13 memory enables low throughout | `clean-4`, `make checks` |
+| BIST on the synthesised and final netlists, one background | correct status for every macro | passes, clean and with a fault in each macro | `clean-4`, `make checks` |
+| four-state reset simulation (Icarus) | no unknown control output | passes | `clean-4`, `make checks` |
 
 ## What is closed and what is open
 
+The figures above come from commit 382d06d, built by `make signoff` from a fresh clone with an empty build
+folder in one run (`clean-4`, 2 h 03 min on 12 threads), which ran every stage, the views and their checks,
+signoff's whole run (`signoff-4`) and every project check.
+
 Closed: the specification, the reference model and its cases, the full RTL with three compare lanes, the
 self-checking bench (12 runs), mutants and coverage (both in CI), the constraints of the three modes and of the
-flow, and every stage to GDS as a make target: synthesis, floorplan, power grid, scan insertion in four groups of
-four chains, placement, clock tree, global route with the clock balance and repair, detailed route, fill, the
-ECO on extracted parasitics and the hand-off views.
+flow, and every stage to GDS as a make target: synthesis, floorplan, power grid, scan insertion in four groups
+of four chains, placement, clock tree, global route with the clock balance and repair, detailed route, fill, the
+ECO in every sign-off mode and corner, and the hand-off views with their checks. In `signoff-4` every slack item
+is met in every mode and at every corner, as are the clock tree, clock slew, port skew, port buffers, DRC, the
+IR drop and every `rtl` item, and every project check passes. RTL freeze stands at commit a2d0e6d.
 
-`make signoff` ran from a fresh clone with an empty build folder to the end of signoff's whole run (run
-`clean-3`, `runs/third_pass.rst`). It started at commit 553d3ea and was stopped in detailed routing once global
-route had been found to send thousands of nets round the memory columns. The clone was then brought to commit
-f7d6169, and `make signoff` run again: the stages whose inputs had not changed by content (synthesis to clock
-tree) stood, and global route and every later stage ran afresh. The whole sign-off run at its end,
-`signoff-3`, ran in every mode and at every corner: 22 checks pass, and every miss stands in `signoff/pending`.
-The design is flat, so the check of flat timing across a hierarchy does not apply.
+Open, each in `signoff/pending` or below:
 
-RTL freeze is declared at commit a2d0e6d, the last RTL change (the one-hot funnel offset of the compare pipes,
-after the token slice of commit 8b91438). Every `rtl` item now passes on the routed database (`signoff-3`), so
-the freeze stands. The outline stays at 282 x 188 um: 53% at 1.5:1 gives 280.2 x 187.9 um from the ECO
-database of `clean-3`, where utilization is 52.6% (`runs/third_pass.rst`).
+- The ECO's router ended at 316 violations of its own, and two nets at the pins of one cell (`_65386_`) are open
+  on M1, which sign-off's routing, LVS and parasitics checks report.
+- 17 pins over the slew limit at SS after the ECO, up to 0.381 ns.
+- The record of sign-off figures (`runs/signoff.csv`), which waits for a run that passes every other check.
+- The IR load, which sign-off's `ir` check cannot take (below).
 
-Open, each with its figure in `signoff/pending` from `signoff-3`:
-
-- setup in func at SS, -8.7 ps on 11 endpoints;
-- hold from `presetn` to its synchroniser in shift and capture, down to -49.8 ps, which the flow does not repair;
-- `tclk` drives the two phase counter registers with no tree or port buffer, since the clock tree stage now
-  gives the test clocks no tree of their own;
-- slew (24 pins at SS) and clock slew (31 pins at TT);
-- the record of sign-off figures, and the IR load.
-
-The project's floorplan check fails every routed database, because it counts the router's access points on M1
-as wires. `make signoff` has not yet run from start to end at a single commit; its stages took about three hours
-in `clean-3`.
+A post-route repair stage (`flow/post_route.tcl`, commit 4a8eb48) now follows the ECO for these routing and slew
+misses. Its run on the database of `clean-4` is recorded in `runs/closure.rst`. It is not part of the release
+build.
 
 Sign-off's `ir` check judges the drop at the workload's power and has no setting for the specification's IR
-load, so it passes at 43.71 mW while the load is higher. That item stays open in `signoff/pending` with a
-reason starting 'tool:', and the project's own estimate stands in. Shift with random fill draws 9.35 mW
-(`make shift-power`), less than the workload, so the load is 1.25 times the workload with the specified SRAM
-powers, 49.1 mW. At that load the grid estimate (`scripts/ir_estimate.tcl` with `IR_POWER_MW=39.24`) reads
-VDD 3.46% and VSS 2.81%, so VDD is over the 3% target. VDD has 11 feed points to the 12 of VSS, since the bump
-over the keep-out, which feeds nothing, is a VDD bump.
+load. That item stays open in `signoff/pending` with a reason starting 'tool:', and the project's estimate
+(`scripts/ir_estimate.tcl`, run by `make checks` from the same run's workload and shift figures) stands in. On
+the grid of commit 7f8eaf2, with M8 and M9 straps that cross the keep-out to its VDD bump, it reads VDD 2.59% and
+VSS 2.29% at 49.3 mW. At the workload's power the estimate reads about 0.7 point above sign-off on VDD
+(`runs/power_grid.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 382d06d, whose `make signoff` from a clean checkout gave the figures above (`clean-4`,
+`signoff-4`). It is not signed off, so `signoff run --release` was not run. The hand-off set is built by
+`make signoff` or `make views` and is not kept in the repository:
+
+- `build/flow/views/lze.gds`, `lze.lef` and `lze_pins.csv` (pin order)
+- `lze_slow.lib`, `lze_typical.lib` and `lze_fast.lib` (SS, TT, FF), each from a session of its own
+- `lze.v`, the final netlist, and `lze_slow.spef`, `lze_typical.spef`, `lze_fast.spef`
+- `lze_func.sdc`, `lze_shift.sdc` and `lze_capture.sdc`
+- `doc/integration.rst`, the integration notes
+
+The open items of the release are those listed above. Macro timing and power rest on typical-only fakeram views,
+so those figures are estimates.
 
 ## Tools
 
@@ -103,14 +115,19 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make early         # signoff's early run on the placed database
     make ir            # IR estimate on the grid
     make picture       # runs/place.png from the placed database
-    make checks        # SLVT share, hold buffers, scan shift, four-state reset and BIST netlist simulations
+    make checks        # SLVT share, hold buffers, scan shift, four-state reset, BIST on both netlists, IR load
+    make faults        # the floorplan, netlist and IR load checks on bad copies of their inputs
     make shift-power   # power in scan shift with random fill, from a netlist simulation
     make congestion    # runs/congestion.png from the global-route database
     make cts           # clock tree and repair
     make global-route  # global route, clock balance and repair on global-route parasitics
     make route         # detailed routing, behind the setup gate (ROUTE_SETUP_LIMIT moves it)
-    make final eco views   # fill and GDS, the ECO on extracted parasitics, the hand-off views
-    make signoff       # everything from a clean checkout past the setup gate, the project's checks, signoff's whole run
+    make final eco     # fill and GDS, the ECO in every mode and corner on extracted parasitics
+    make post-route    # slew repair and routing again of the ECO router's reported nets
+    make views view-checks    # the hand-off views and their checks against the final database
+    make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
+    make layout-picture LAYOUT_RUN=NAME   # runs/layout.png from the final DEF
+    make signoff       # everything from a clean checkout past the setup gate, views, signoff's whole run, the project's checks
 
 `BUILD=build/NAME` moves a flow run to another folder. Every stage reruns when the content of its inputs
 changes. `build` may be a link to a cache folder.
