@@ -96,25 +96,24 @@ before the ECO (run record First full pass). The scan shift simulation and the f
        and hops with 20 to 30 ps of slack meet 25 to 84 ps of branch skew after routing.
      - The flow repairs with one SDC that leaves ``scan_en`` and ``test_mode`` free, and sign-off reads an SDC
        for each mode. Chains follow the gate branches, and shift hold buffers go on scan-in nets only.
-     - Sign-off hold in shift on a routed database after the ECO: run ``signoff-3``, not met at one endpoint
-       (-12.8 ps at FF, -49.8 ps at SS, from ``presetn`` to its synchroniser); every scan-in and register hop
-       meets it
+     - Sign-off hold in shift on a routed database after the ECO: run ``signoff-4``, met at SS, TT and FF
+       (+34.6, +24.0 and +9.1 ps), ``presetn`` to its synchroniser included (+63.5 ps at SS)
    * - E5
      - minor
      - The ``pclk`` registers have their own tree. In shift and capture, hops and crossings between the ``pclk``
        and ``clk`` trees fail hold by about 100 ps.
      - Hold buffers on crossing and scan-in nets, and a lockup latch where a chain changes tree.
-     - Sign-off hold in shift and capture on a routed database after the ECO: run ``signoff-3``, output hold of
-       ``apb_prdata`` and ``scan_out`` met at every corner once the clock tree stage aligned the ``pclk`` tree with
-       group 2; not met from ``presetn`` (-49.8 ps in shift and -38.9 ps in capture at SS)
+     - Sign-off hold in shift and capture on a routed database after the ECO: run ``signoff-4``, met at every
+       corner, output hold of ``apb_prdata`` and ``scan_out`` included, once the clock tree stage aligned the
+       ``pclk`` tree with group 2 and ``presetn`` was timed against the phase of group 2 in the flow
    * - B1
      - serious
      - In capture every register ran on ``tclk`` (2.5 ns), so an APB input with 4.5 ns of external delay had
        less than -2 ns of slack, and a 45% budget would have eased the 4.5 ns requirement.
      - In capture the ``pclk`` registers run on the phase clock of their group. The APB budget stays 4.5 ns in
        func and capture, and the phase clocks are defined in capture.
-     - Sign-off setup in capture with the capture SDC on a routed database: runs ``signoff-1``, ``signoff-2``
-       and ``signoff-3``, met at SS, TT and FF
+     - Sign-off setup in capture with the capture SDC on a routed database: runs ``signoff-1`` to ``signoff-4``,
+       met at SS, TT and FF
    * - B2
      - serious
      - A 128-flop lookahead line behind one clock gate straddles a group edge. The gate takes one group's clock,
