@@ -111,29 +111,28 @@ beside the rest of the grid. Sign-off's IR check takes its sources from these bu
 of the bump's rail under its pad, written by ``scripts/power_sources.tcl`` from the grid. If the chip's bump map
 differs, the sources, the grid and the IR run must be redone.
 
-In the grid of run ``clean-3`` the VDD bump at (275, 175) um lies over the keep-out, where the block has no strap,
-so it feeds nothing and the block is supplied by 11 VDD and 12 VSS bumps.
+The VDD bump at (275, 175) um lies over the keep-out. The block's M8 and M9 supply straps cross the keep-out to
+reach it, and nothing of the grid below M8 enters the keep-out, so every one of the 24 bumps feeds the grid.
 
 The static IR drop of the block is held within 3% of 0.63 V on each rail at SS, counted from its bumps, at the IR
 load: 1.25 times the larger of the compressible workload and shift with random fill, with each active SRAM at
 its specified power. Drops in the package and the chip's bump network add to it and belong to the chip's own
-share of the supply budget. The grid is being redesigned, and the figures below are to be replaced by those of
-the next full run.
+share of the supply budget.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 34 30
 
-   * - Load (to be replaced)
+   * - Load
      - Static drop at SS
      - Source
-   * - IR load, 49.1 mW: the workload's 39.24 mW with the specified SRAM powers, times 1.25 (shift with random
-       fill draws 9.35 mW)
-     - VDD 3.46% (21.8 mV), over the 3% limit; VSS 2.81% (17.7 mV)
-     - grid estimate, ``scripts/ir_estimate.tcl`` on the grid of run ``clean-3``
-   * - Workload at Liberty's macro power, 43.71 mW
-     - 2.83% (17.8 mV) on the worse rail
-     - sign-off's ``ir`` check, run ``signoff-3``
+   * - IR load, 49.3 mW: the workload's 39.46 mW with the specified SRAM powers, times 1.25 (shift with random
+       fill draws 9.36 mW)
+     - VDD 2.59% (16.3 mV), VSS 2.29% (14.5 mV)
+     - grid estimate, ``scripts/ir_estimate.tcl`` from ``make checks`` in run ``clean-4``
+   * - Workload at Liberty's macro power, 44.21 mW
+     - 2.06% on the worse rail
+     - sign-off's ``ir`` check, run ``signoff-4``
 
 Clocks
 ------
