@@ -637,10 +637,12 @@ with the core edge needs no snapping. It holds 680 rows of 5,130 sites, so it ru
 placed area of the first synthesis and is fixed at RTL freeze from the routed area of the first full pass. The
 derivation is in section Sizes and margins. Coordinates below are die coordinates.
 
-The routed database of the first full pass (run ``route-5``) holds 8,915.0 um2 of standard cells with taps and
-17,509.7 um2 of macros, 52.7% of the core less the keep-out. At 53% and 1.5:1, with the same insets, that area
-gives a core of 275.6 by 183.7 um and a die of 280.5 by 188.1 um (``scripts/area_report.tcl``), within 1.5 um of
-the present outline, so the outline stays 282 by 188 um at RTL freeze.
+The outline is fixed at 282 by 188 um, 53,016 um2 at a width over height of 1.5, and the limits hold the die to
+52,500 to 53,016 um2 and 1.49 to 1.51. It follows from the final area. The final database (run
+``post-route-4``) holds 8,882.0 um2 of standard cells with taps and 17,509.7 um2 of macros, 52.7% of the core
+less the keep-out. At 53% and 1.5:1, with the same insets, that area gives a core of 275.4 by 183.6 um and a die
+of 280.4 by 188.0 um (``scripts/area_report.tcl``), within 1.6 um of the fixed outline. The routed database of
+the first full pass (run ``route-5``) gave 280.5 by 188.1 um the same way.
 
 Utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the
 core area less the keep-out, and it is 53% at the final database. Sign-off's own figure divides by the whole core

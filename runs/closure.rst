@@ -325,5 +325,60 @@ The ECO's router left the two open nets and its 316 violations, and sign-off's D
 routing, LVS and parasitics checks found the open pair. A post-route repair stage (``flow/post_route.tcl``,
 commit 4a8eb48) now follows the ECO: it repairs slew on the extracted wires of the ECO's database with a 20%
 margin and routes again, in one session, the nets that it touches and every net of the ECO router's report.
-It ran on the ECO database of ``clean-4`` in the same clone, as run ``post-route-4``, and sign-off ran again on
-its result as ``signoff-4b``.
+It ran on the ECO database of ``clean-4`` in the same clone, as run ``post-route-4``: ``make signoff`` at commit
+4a8eb48 in the build folder of ``clean-4``, where every stage up to the ECO stood by the content hash of its
+inputs, which no commit after 382d06d changes. The stage took 12 minutes, 8 of them in the router (18.8 GB at
+its peak). It read 197 nets in the ECO router's report, found 25 slew violations with its margin, resized 8
+cells and inserted 27 buffers, destroyed the wires of 248 of 275 touched nets, and the router ended at 0
+violations::
+
+    nets in the ECO's router report: 197
+    [INFO RSZ-0039] Resized 8 instances.
+    [INFO RSZ-0038] Inserted 27 buffers in 21 nets.
+    touched nets: 275, wires destroyed: 248
+    router violations: 0
+
+Sign-off's whole run on the result, ``signoff-4b``, ended with SIGNOFF OPEN: 27 checks pass, 6 are not
+applicable, and only the record was open, as its pending row said. Routing, LVS and parasitics pass with no
+open net, and electrical passes with no slew pin over (worst 0.256 ns at SS). Every slack item stays met, within
+2 ps of ``signoff-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``signoff-4``
+     - ``signoff-4b``
+   * - setup, func SS, TT, FF (ps)
+     - +10.8, +277.4, +363.9
+     - +10.7, +277.2, +364.4
+   * - hold, func SS, TT, FF (ps)
+     - +23.4, +18.7, +9.1
+     - +25.4, +18.1, +8.9
+   * - hold, shift SS, TT, FF (ps)
+     - +34.6, +24.0, +9.1
+     - +33.5, +24.0, +8.9
+   * - hold, capture SS, TT, FF (ps)
+     - +3.2, +12.6, +8.0
+     - +4.3, +13.0, +8.1
+   * - ``presetn`` hold, shift SS and FF, capture SS and FF (ps)
+     - +63.5, +37.5, +50.0, +17.6
+     - +62.6, +37.9, +50.1, +17.7
+   * - slew pins over the limit at SS
+     - 17 (worst 0.381 ns)
+     - 0 (worst 0.256 ns)
+   * - nets open
+     - 2
+     - 0
+   * - clock pin slew at TT
+     - 53.8 ps
+     - 53.8 ps
+   * - cells, area without taps
+     - 56,766, 8,644.0 um2
+     - 56,793, 8,646.1 um2
+   * - utilization (specification's definition)
+     - 52.7%
+     - 52.7%
+
+The project's checks passed again on the post-route database: SLVT 11.72%, hold buffers 2.38%, scan shift,
+four-state reset, BIST on both netlists and the IR load. The view checks passed on its views.
