@@ -400,3 +400,23 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0 (DRC); 2 nets open (routing, LVS)
      - 8,644.0 without taps
      - ``closure.rst``
+   * - post-route-4
+     - 4a8eb48, ECO database of clean-4
+     - make signoff: post-route repair, views, sign-off and the project's checks
+     - +10.7 (signoff-4b)
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0 (router's count, DRC)
+     - 8,646.1 without taps
+     - ``closure.rst``
+   * - signoff-4b
+     - 4a8eb48, database of post-route-4
+     - whole sign-off run, every mode and corner: every check passes, the record open
+     - +10.7
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0
+     - 8,646.1 without taps
+     - ``closure.rst``
