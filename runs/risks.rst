@@ -1,12 +1,13 @@
-Known risks on the ECO database of run clean-3
-==============================================
+Known risks on the final database of run post-route-4
+=====================================================
 
 The specification names four risks: the range coder's two-cycle loop, the chain walk's one-cycle loop, the
 history buses that fan out to every compare lane, and shift hold repair on short scan hops, which must not cost
 functional setup. All of them must close under the SLVT cap. ``make risk-report``
 (``scripts/views/risk_report.tcl``) measures them on the final database at SS in func, with the sign-off
-constraints of that mode and the SPEF of the hand-off views. The figures below come from the ECO database of
-run ``clean-3`` and will be replaced by those of the next full run.
+constraints of that mode and the SPEF of the hand-off views. The figures below come from the final database of
+run ``post-route-4`` (the post-route repair on the ECO database of ``clean-4``), and those of the ECO database of
+run ``clean-3`` stand beside them where they moved.
 
 Loops
 -----
@@ -19,39 +20,45 @@ candidate in the walker's registers. The history broadcast runs from the read da
 
 ::
 
-    loop range coder, split of the range: slack 194.0 ps, u_coder.u_range_coder.normalise_pending$_SDFF_PN0_/QN to u_coder.u_range_coder.bound_sum[10]$_DFFE_PP_/D
-    loop range coder, update of low and range: slack 158.0 ps, u_coder.u_range_coder.range[13]$_SDFFE_PN1P_/QN to u_coder.u_range_coder.range_small$_SDFFE_PN0P_/D
-    loop chain walk, link to the next address: slack 150.5 ps, u_chain1.u_macro/rd_out[3] to u_chain0.u_macro/ce_in
-    loop chain walk, link to the walker's registers: slack 69.3 ps, u_chain1.u_macro/rd_out[3] to u_front.u_match.u_chain_walk.queue[5][0]$_DFFE_PP_/D
-    loop history broadcast to the lanes: slack 685.0 ps, u_history2.u_macro/rd_out[59] to u_front.u_match.pair_data[187]$_DFFE_PP_/D
+    loop range coder, split of the range: slack 210.7 ps, u_coder.u_range_coder.normalise_pending$_SDFF_PN0_/QN to u_coder.u_range_coder.bound_carry[23]$_SDFFCE_PP0P_/D
+    loop range coder, update of low and range: slack 267.8 ps, u_coder.u_range_coder.bound_carry[10]$_SDFFCE_PP0P_/QN to u_coder.u_range_coder.low[31]$_SDFFE_PN0P_/D
+    loop chain walk, link to the next address: slack 95.0 ps, u_chain1.u_macro/rd_out[22] to u_chain0.u_macro/ce_in
+    loop chain walk, link to the walker's registers: slack 54.5 ps, u_chain1.u_macro/rd_out[22] to u_front.u_match.u_chain_walk.queue[5][0]$_DFFE_PP_/D
+    loop history broadcast to the lanes: slack 674.6 ps, u_history2.u_macro/rd_out[11] to u_front.u_match.pair_data[139]$_DFFE_PP_/D
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 16 40
+   :widths: 34 14 14 38
 
    * - Loop stage, SS, func
-     - Slack (ps)
-     - Worst path
+     - ``post-route-4`` (ps)
+     - ``clean-3`` (ps)
+     - Worst path in ``post-route-4``
    * - Range coder, split of the range
+     - 210.7
      - 194.0
-     - ``normalise_pending`` to ``bound_sum[10]``, through the carry-save rows
+     - ``normalise_pending`` to ``bound_carry[23]``, through the carry-save rows
    * - Range coder, update of ``low`` and ``range``
+     - 267.8
      - 158.0
-     - ``range[13]`` to ``range_small``, the normalisation flag
+     - ``bound_carry[10]`` to ``low[31]``
    * - Chain walk, link to the next address
+     - 95.0
      - 150.5
      - ``u_chain1`` read data to the chip enable of ``u_chain0``
    * - Chain walk, link to the walker's registers
+     - 54.5
      - 69.3
      - ``u_chain1`` read data to ``queue[5][0]``
    * - History broadcast to the lanes
+     - 674.6
      - 685.0
-     - ``u_history2`` read data to ``pair_data[187]``
+     - ``u_history2`` read data to ``pair_data[139]``
 
-Every loop closes. The chain walk is the tightest, at 69.3 ps, and its figures rest on the typical-only fakeram
+Every loop closes. The chain walk is the tightest, at 54.5 ps, and its figures rest on the typical-only fakeram
 views with their 10% derate, so they are estimates. The history broadcast has the most margin, and its worst path
-ends at the line-pair registers (``pair_data``) of the compare pipes. The worst path of the design (-8.7 ps in run
-``signoff-3``) lies on none of these loops.
+ends at the line-pair registers (``pair_data``) of the compare pipes. The worst path of the design (+10.7 ps in
+run ``signoff-4b``, the read of the probability store) lies on none of these loops.
 
 Hold repair on scan paths
 -------------------------
@@ -64,14 +71,15 @@ drives it.
 
 ::
 
-    scan delay cells: 871 repair cells on scan-in paths (91 HB4xp67_ASAP7_75t_R, 780 BUFx2_ASAP7_75t_R), 66.1 um2; 45 of them also reach logic inputs; 2073 repair cells on functional paths only
-    scan delay check: PASS, 0 reach a functional D input; worst func setup slack through them 148.8 ps at hold5527/A, on their drivers' nets 6.4 ps at u_front.u_match.a_first_odd\[0\]$_DFF_P_/QN
+    scan delay cells: 781 repair cells on scan-in paths (173 HB4xp67_ASAP7_75t_R, 608 BUFx2_ASAP7_75t_R), 62.0 um2; 33 of them also reach logic inputs; 1871 repair cells on functional paths only
+    scan delay check: PASS, 0 reach a functional D input; worst func setup slack through them 283.2 ps at hold5570/A, on their drivers' nets 14.7 ps at u_mbist.bist_invert$_SDFF_PN0_/QN
 
-The check passes on run ``clean-3``. 871 repair cells sit on scan-in paths, 91 of them delay cells of the ECO,
-66.1 um2 in all, against 8,606.3 um2 of cells. 45 of them also drive gate inputs beside scan-in pins, and func setup
-through any of the 871 has 148.8 ps of slack at worst. The tightest net that carries such a chain, the output of
-``u_front.u_match.a_first_odd[0]``, keeps 6.4 ps. How much of that net's slack the repair cells' load takes is not
-measured.
+The check passes on run ``post-route-4``. 781 repair cells sit on scan-in paths, 173 of them delay cells, 62.0
+um2 in all, against 8,646.1 um2 of cells. 33 of them also drive gate inputs beside scan-in pins, and func setup
+through any of the 781 has 283.2 ps of slack at worst. The tightest net that carries such a chain, the output of
+``u_mbist.bist_invert``, keeps 14.7 ps. How much of that net's slack the repair cells' load takes is not
+measured. On the ECO database of run ``clean-3`` the check passed with 871 repair cells, 91 delay cells, 148.8 ps
+through them and 6.4 ps on their drivers' nets.
 
 The check fails on the ECO database of run ``eco-4``. Its hold repair, with the scan inputs timed against
 ``tclk`` alone, had put delay cells on ``scan_in[4]``, and timed in func against ``clk`` they cost the 349.0 ps of
@@ -82,29 +90,36 @@ func setup that run ``signoff-2`` reported::
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure, SS, func
      - ``eco-4``
      - ``clean-3``
+     - ``post-route-4``
    * - Repair cells on scan-in paths
      - 951
      - 871
+     - 781
    * - Delay cells (HB4xp67) among them
      - 459
      - 91
+     - 173
    * - Of them, also reaching logic inputs
      - 87
      - 45
+     - 33
    * - Reaching a functional D input
+     - 0
      - 0
      - 0
    * - Worst func setup slack through them (ps)
      - -349.0
      - 148.8
+     - 283.2
    * - Worst func setup slack on their drivers' nets (ps)
      - -349.0
      - 6.4
+     - 14.7
 
 SLVT share by unit
 ------------------
@@ -124,77 +139,77 @@ total is the count of the project's SLVT check.
      - Cells
      - Share
    * - Selector
-     - 1,036
-     - 3,846
+     - 1,047
+     - 3,891
      - 26.9%
    * - Range coder
-     - 797
-     - 3,381
-     - 23.6%
+     - 802
+     - 3,165
+     - 25.3%
    * - Chain walk
-     - 121
-     - 764
-     - 15.8%
+     - 122
+     - 768
+     - 15.9%
    * - Compare lanes
-     - 2,708
-     - 18,679
-     - 14.5%
+     - 2,706
+     - 18,741
+     - 14.4%
    * - Memory inputs
-     - 1,008
-     - 7,937
-     - 12.7%
+     - 962
+     - 7,962
+     - 12.1%
    * - Memory BIST
-     - 36
-     - 372
-     - 9.7%
+     - 34
+     - 321
+     - 10.6%
    * - Coder
-     - 107
-     - 1,320
-     - 8.1%
+     - 116
+     - 1,330
+     - 8.7%
    * - APB
-     - 86
-     - 1,153
-     - 7.5%
+     - 85
+     - 1,204
+     - 7.1%
    * - Probability store
-     - 404
-     - 7,259
+     - 402
+     - 7,224
      - 5.6%
    * - Ingest
-     - 103
-     - 4,178
-     - 2.5%
+     - 106
+     - 4,378
+     - 2.4%
    * - Lookahead
-     - 89
-     - 3,863
-     - 2.3%
+     - 85
+     - 3,888
+     - 2.2%
    * - Packer
-     - 43
-     - 2,118
-     - 2.0%
+     - 42
+     - 2,154
+     - 1.9%
    * - Test clocks
      - 3
      - 15
      - 20.0%
    * - Other registers (synchronisers)
      - 3
-     - 23
-     - 13.0%
+     - 27
+     - 11.1%
    * - Port buffers
-     - 3
+     - 2
      - 240
-     - 1.2%
+     - 0.8%
    * - Reaches no register (clock tree, ties)
-     - 123
-     - 1,359
-     - 9.1%
+     - 138
+     - 1,485
+     - 9.3%
    * - All units
-     - 6,670
-     - 56,507
-     - 11.80%
+     - 6,655
+     - 56,793
+     - 11.72%
 
-The block is at 11.80% against the cap of 25%. The selector and the range coder carry the most SLVT, at 26.9%
-and 23.6% of their own cells. The cap is on the whole block, so a unit above 25% breaks no limit, and the cap
-leaves room for 7,456 more SLVT cells at this cell count. The attribution by nearest endpoint gives shared logic
+The block is at 11.72% against the cap of 25% (11.80% on the ECO database of ``clean-3``). The selector and the
+range coder carry the most SLVT, at 26.9% and 25.3% of their own cells. The cap is on the whole block, so a unit
+above 25% breaks no limit, and the cap leaves room for 7,543 more SLVT cells at this cell count. The attribution by nearest endpoint gives shared logic
 to one unit only, so a unit's share is an estimate.
 
 Not covered
