@@ -13,7 +13,7 @@ Hand-off views
 ``make views`` writes the views from the final database, ``build/flow/final/lze.odb``, which is the database after
 the ECO, into ``build/flow/views``. ``make view-checks`` then checks them against that database (section Checks of
 the views). The views are build output and are not kept in the repository. The figures in these notes come from
-the views of the ECO database of run ``clean-3``, written by the present flow.
+the final database of run ``post-route-4`` and its views, unless a section names another run.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,8 @@ Clocks
 The insertion delay is the late arrival of the clock's rising edge at a register's clock pin, counted from the
 edge at the block's clock port, on the final database with its extracted parasitics and without derates. Skew is
 the spread of that arrival over the registers. Both come from ``make clock-report``
-(``scripts/views/clock_report.tcl``) on the ECO database of run ``clean-3``, one session a mode and corner. Port
+(``scripts/views/clock_report.tcl``) on the final database of run ``post-route-4``, one session a mode and
+corner. Port
 budgets count from the mean arrival, so a chip clock that reaches the block's clock port earlier than its own
 registers by the mean insertion delay puts the block's port registers in step with its own.
 
@@ -183,86 +184,86 @@ registers by the mean insertion delay puts the block's port registers in step wi
    * - ``clk``, 8,120
      - func
      - SS
-     - 457.7 to 564.2
-     - 509.3
-     - 106.5
-     - 497.8 to 558.0
+     - 485.8 to 589.3
+     - 521.5
+     - 103.5
+     - 490.0 to 574.6
    * - ``clk``
      - func
      - FF
-     - 257.1 to 340.7
-     - 293.0
-     - 83.6
-     - 282.7 to 344.9
+     - 273.5 to 340.4
+     - 298.0
+     - 66.9
+     - 269.4 to 352.1
    * - ``pclk``, 79
      - func
      - SS
-     - 386.0 to 388.4
-     - 387.1
+     - 387.2 to 389.5
+     - 388.3
      - 2.3
      -
    * - ``pclk``
      - func
      - FF
-     - 202.3 to 204.6
-     - 203.4
+     - 202.5 to 204.8
+     - 203.6
      - 2.2
      -
    * - ``tclk``, 8,120
      - capture
      - SS
-     - 436.1 to 582.3
-     - 511.9
-     - 146.2
-     - 447.0 to 558.5
+     - 489.1 to 625.7
+     - 545.0
+     - 136.6
+     - 501.7 to 610.9
    * - ``tclk``
      - capture
      - FF
-     - 233.2 to 339.9
-     - 276.5
-     - 106.8
-     - 240.0 to 325.4
+     - 262.5 to 364.1
+     - 298.4
+     - 101.7
+     - 268.9 to 347.3
    * - ``tclk_phase2``, 79 ``pclk`` registers
      - capture
      - SS, FF
-     - 560.8 to 563.1, 282.5 to 284.8
-     - 561.9, 283.7
+     - 590.5 to 592.8, 301.7 to 303.9
+     - 591.6, 302.8
      - 2.3, 2.2
      -
    * - ``tclk_phase0``, 2,050
      - shift
      - SS, FF
-     - 464.3 to 515.1, 246.5 to 282.9
-     - 483.0, 261.9
-     - 50.8, 36.3
-     - 475.2 to 535.4, 253.4 to 315.0
+     - 518.2 to 564.6, 278.0 to 317.5
+     - 542.0, 297.7
+     - 46.4, 39.5
+     - 530.9 to 601.7, 285.6 to 356.6
    * - ``tclk_phase1``, 2,050
      - shift
      - SS, FF
-     - 549.0 to 584.3, 271.4 to 300.4
-     - 566.1, 284.1
-     - 35.3, 28.9
-     - 569.9 to 577.1, 285.3 to 290.9
+     - 541.8 to 579.2, 276.6 to 309.3
+     - 558.4, 288.8
+     - 37.4, 32.7
+     - 554.1 to 575.5, 283.0 to 302.5
    * - ``tclk_phase2``, 2,051
      - shift
      - SS, FF
-     - 516.8 to 623.3, 275.0 to 358.6
-     - 556.9, 299.3
-     - 106.5, 83.6
-     - 562.3 to 582.8, 300.6 to 319.2
+     - 592.2 to 668.5, 302.7 to 368.1
+     - 610.5, 328.0
+     - 76.3, 65.4
+     - 569.2 to 653.7, 300.8 to 366.8
    * - ``tclk_phase3``, 2,048
      - shift
      - SS, FF
-     - 538.9 to 598.2, 294.5 to 348.5
-     - 568.6, 319.3
-     - 59.3, 54.0
-     - 587.6, 339.0
+     - 570.7 to 655.2, 317.5 to 378.5
+     - 602.2, 340.7
+     - 84.5, 61.1
+     - 615.8, 353.2
 
-The two registers of the phase counter hang on the ``tclk`` port net with no tree, at 26.5 ps at SS and 13.8 ps
-at FF, and are left out of the ``tclk`` row. A phase's insertion counts from the ``tclk`` edge that it passes.
-Each ``scan_phase_clk[g]`` follows that edge by 103.9 to 118.0 ps at SS and 51.7 to 57.9 ps at FF at the output
-buffer of its pin, so the registers of group g are clocked 380 to 460 ps at SS and 210 to 270 ps at FF, by their
-mean, after the edge that the test controller sees on ``scan_phase_clk[g]``.
+The two registers of the phase counter hang on the leaf buffer of ``tclk``, behind its port buffer, at 61.7 ps at
+SS and 35.6 ps at FF, and are left out of the ``tclk`` row. A phase's insertion counts from the ``tclk`` edge that
+it passes. Each ``scan_phase_clk[g]`` follows that edge by 130.8 to 145.2 ps at SS and 70.4 to 76.3 ps at FF at
+the output buffer of its pin, so the registers of group g are clocked 410 to 470 ps at SS and 220 to 270 ps at
+FF, by their mean, after the edge that the test controller sees on ``scan_phase_clk[g]``.
 
 In shift and capture the ``pclk`` registers run on ``tclk_phase2`` beside the ``clk`` registers of group 2, and
 buffers at the APB clock mux bring their phase 2 latency to that of the others (Peppermint-LZE specification,
@@ -341,8 +342,8 @@ large: data at ``s_axis_tdata`` must stay for 298 to 366 ps at SS, and 197 to 22
 ``clk`` port.
 
 The model's clock to output is the late arrival, and it serves for hold at the chip as well. On the final
-database the early arrival lies below it by up to 46.4 ps at SS and 20.4 ps at FF on ``clk`` outputs, 29.9 and
-10.1 ps on APB outputs, and 50.3 and 22.7 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
+database the early arrival lies below it by up to 46.9 ps at SS and 20.7 ps at FF on ``clk`` outputs, 28.9 and
+10.1 ps on APB outputs, and 52.7 and 23.2 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
 block's outputs must keep that margin. The model's clock to output also leaves out the capacitance of the wire
 from the block's last driver to its pin. It is therefore early by up to 8.4 ps on the stream and APB outputs, and
 by up to 27.4 ps on ``scan_out``, which its chain's last flop drives across the block. The clock pins also carry
@@ -361,7 +362,7 @@ was seen to fail on a bad input.
 
    * - Check
      - Rule
-     - Result on the views of the ECO database of run ``clean-3``
+     - Result on the views of run ``post-route-4``
    * - ``scripts/views/check_lef``
      - The abstract's size equals the die, every signal pin has the direction, layer and rectangles of the final
        database, the supply pins have the database's layers and its straps on the top supply layer, every layer
@@ -373,8 +374,8 @@ was seen to fail on a bad input.
        and the model's constraints give every input's setup and hold and every output's clock to output against
        each clock at a port. They agree within 2 ps on setup and hold, within 10 ps on clock to output, and
        within 30 ps on clock to output at ``scan_out``, and no figure is missing on either side.
-     - passes at SS and FF: 909 figures each, setup and hold within 0.01 ps, clock to output within 24.7 ps at
-       SS and 27.4 ps at FF (``scan_out[2]``)
+     - passes at SS and FF: 909 figures each, clock to output within 24.6 ps at SS and 27.4 ps at FF
+       (``scan_out[2]``)
 
 The tolerances on clock to output allow for the wire that the model leaves out (section Timing model). They
 still catch a model with the slow clock to output at the fast corner or with a driving cell in every arc. The SS
@@ -407,7 +408,7 @@ Test
 ----
 
 The block has full scan with 16 chains in four groups. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and
-belongs to group c/4, and each chain holds 512 or 513 flops on the final database of run ``clean-3``. In shift each
+belongs to group c/4, and each chain holds 512 or 513 flops on the final database of run ``post-route-4``. In shift each
 group runs on its own phase of ``tclk``, a quarter period apart, so only a quarter of the scan flops switch on any
 ``tclk`` edge and the memories are disabled.
 
@@ -478,6 +479,6 @@ Utilization
 -----------
 
 Two definitions are in use. The specification's utilization is the area of the standard cells (taps included,
-fill and decap excluded) and the macros over the core area less the keep-out, and it is 52.6% on the ECO
-database of run ``clean-3``. Sign-off's figure divides the same area by the whole core and reads 51.8% in run
-``signoff-3``. The chip team should compare its own figures with the definition that matches them.
+fill and decap excluded) and the macros over the core area less the keep-out, and it is 52.7% on the final
+database of run ``post-route-4``. Sign-off's figure divides the same area by the whole core and reads 51.9% in
+run ``signoff-4b``. The chip team should compare its own figures with the definition that matches them.
