@@ -420,3 +420,13 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,646.1 without taps
      - ``closure.rst``
+   * - signoff-4c
+     - 327dc21, database of post-route-4
+     - whole sign-off run with --record: SIGNOFF PASS
+     - +10.7
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0
+     - 8,646.1 without taps
+     - ``closure.rst``

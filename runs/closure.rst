@@ -382,3 +382,15 @@ open net, and electrical passes with no slew pin over (worst 0.256 ns at SS). Ev
 
 The project's checks passed again on the post-route database: SLVT 11.72%, hold buffers 2.38%, scan shift,
 four-state reset, BIST on both netlists and the IR load. The view checks passed on its views.
+
+``signoff-4c`` is the same whole run with ``--record`` at commit 327dc21, whose pending list holds only the IR
+load. It gave SIGNOFF PASS, with 27 checks passing and 7 not applicable (the record among them, since it wrote
+the 17 figures of ``runs/signoff.csv`` rather than comparing them)::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lze: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Not yet done: one ``make signoff`` of a single commit from a clean checkout through the post-route repair. The
+run above built its database in two parts in one clone, with every stage up to the ECO from 382d06d, and
+no commit between 382d06d and 327dc21 changes the content of those stages' inputs. A clean run of the whole
+chain takes about 2 h 15 min on 12 threads.
