@@ -345,10 +345,10 @@ The model's clock to output is the late arrival, and it serves for hold at the c
 database the early arrival lies below it by up to 46.9 ps at SS and 20.7 ps at FF on ``clk`` outputs, 28.9 and
 10.1 ps on APB outputs, and 52.7 and 23.2 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
 block's outputs must keep that margin. The model's clock to output also leaves out the capacitance of the wire
-from the block's last driver to its pin. It is therefore early by up to 8.4 ps on the stream and APB outputs, and
-by up to 27.4 ps on ``scan_out``, which its chain's last flop drives across the block. The clock pins also carry
-``min_clock_tree_path`` and ``max_clock_tree_path`` attributes from the model writer (415 to 534 ps for ``clk`` at
-SS). The block's timing was closed against the figures of section Clocks.
+from the block's last driver to its pin. It is therefore early by up to 27.4 ps on ``scan_out``, which its
+chain's last flop drives across the block, and on the views of run ``clean-3`` it was early by up to 8.4 ps on the
+stream and APB outputs. On the views of ``clean-3`` the clock pins also carried ``min_clock_tree_path`` and
+``max_clock_tree_path`` attributes from the model writer (415 to 534 ps for ``clk`` at SS). The block's timing was closed against the figures of section Clocks.
 
 Checks of the views
 -------------------
