@@ -430,3 +430,13 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,646.1 without taps
      - ``closure.rst``
+   * - release-4
+     - 327dc21 with the runs/signoff.csv of 3a24e16, database of post-route-4
+     - signoff run --release with the recorded figures: SIGNOFF PASS
+     - +10.7
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0
+     - 8,646.1 without taps
+     - ``closure.rst``

@@ -390,6 +390,12 @@ the 17 figures of ``runs/signoff.csv`` rather than comparing them)::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lze: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The release bars (``signoff run --release``, run ``release-4``) on the same database, with the recorded figures,
+gave SIGNOFF PASS with 28 checks passing, the record's 19 items among them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lze: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not yet done: one ``make signoff`` of a single commit from a clean checkout through the post-route repair. The
 run above built its database in two parts in one clone, with every stage up to the ECO from 382d06d, and
 no commit between 382d06d and 327dc21 changes the content of those stages' inputs. A clean run of the whole
