@@ -4,16 +4,18 @@ Peppermint-LZE integration notes
 Peppermint-LZE is one LZMA compression engine, hardened flat as the block ``lze`` in ASAP7 and placed 32 times on
 the storage offload chip. It takes blocks from the router on its west edge and sends streams to the DMA across
 the die from its east edge. Its ports, registers and reset behaviour are specified in Peppermint-LZE interface,
-and its structure in Peppermint-LZE specification. The design is not signed off yet, and its open items stand in
-the README.
+and its structure in Peppermint-LZE specification. The design is signed off by the release build, run
+``clean-5``, and its one open item, the IR load that sign-off's ``ir`` check cannot take, stands in the README.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database, ``build/flow/final/lze.odb``, which is the database after
-the ECO, into ``build/flow/views``. ``make view-checks`` then checks them against that database (section Checks of
+the ECO and the post-route repair, into ``build/flow/views``. ``make view-checks`` then checks them against that database (section Checks of
 the views). The views are build output and are not kept in the repository. The figures in these notes come from
-the final database of run ``post-route-4`` and its views, unless a section names another run.
+the final database of run ``post-route-4`` and its views, unless a section names another run. The release build
+``clean-5`` rebuilt that database from one commit: its final DEF has the same MD5 sum, and its view checks passed
+with the same worst figures.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +476,12 @@ on the macros in every mode:
 
 The timing models are not estimates in this sense, because every input and output is registered at the boundary
 and no port arc passes through a macro.
+
+Hold inside the block has little margin: the worst slack is +4.3 ps in capture at SS and +8.1 ps at FF in run
+``signoff-4b``, timed with the block's own tree and parasitics and one corner a session. The chip's flat timing
+adds its own tree ahead of the clock ports and its own wires at the block's edge, and nothing here bounds how
+far that moves hold on the block's internal paths. The chip's flat timing should therefore include the block's
+internal hold paths in every mode, and a path that reads negative there needs an ECO of the block.
 
 Utilization
 -----------

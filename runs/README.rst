@@ -440,3 +440,34 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,646.1 without taps
      - ``closure.rst``
+   * - clean-5
+     - 5980315
+     - make signoff from a fresh clone with an empty build folder, through the post-route repair, views,
+       sign-off and the project's checks, exit 0; final DEF the same as post-route-4's
+     - +10.7 (signoff-5)
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0 (router's count after the post-route repair, DRC); 316 after the ECO's own router
+     - 8,646.1 without taps
+     - ``closure.rst``
+   * - signoff-5
+     - 5980315, database of clean-5
+     - whole sign-off run inside make signoff, the recorded figures compared: SIGNOFF PASS, 28 checks pass
+     - +10.7
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0
+     - 8,646.1 without taps
+     - ``closure.rst``
+   * - release-5
+     - 5980315, database of clean-5
+     - signoff run --release with the recorded figures, own output folder: SIGNOFF PASS, 28 checks pass
+     - +10.7
+     - 0.0
+     - +4.3 (capture, SS)
+     - 0
+     - 0
+     - 8,646.1 without taps
+     - ``closure.rst``

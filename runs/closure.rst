@@ -396,7 +396,53 @@ gave SIGNOFF PASS with 28 checks passing, the record's 19 items among them::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS lze: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Not yet done: one ``make signoff`` of a single commit from a clean checkout through the post-route repair. The
-run above built its database in two parts in one clone, with every stage up to the ECO from 382d06d, and
-no commit between 382d06d and 327dc21 changes the content of those stages' inputs. A clean run of the whole
-chain takes about 2 h 15 min on 12 threads.
+Release build clean-5
+---------------------
+
+``make signoff THREADS=12`` ran in a fresh clone of commit 5980315 with an empty build folder and an empty
+``HOME``, from 21:04 to 23:13 (128 minutes), and ended with exit 0. Stage times, from the logs' times: synthesis
+and the scan stage 2 minutes, placement 10, clock tree 10, global route and repair 10, detailed route 17 (0
+violations), ECO 40, post-route repair 12, views 3, the view checks, the floorplan and scan check and the
+sign-off run 18, and the project's checks 7.
+
+Its sign-off run, ``signoff-5``, compared the figures of ``runs/signoff.csv`` and gave SIGNOFF PASS with 28
+checks passing, the record's 19 items among them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lze: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every project check passed on the same database::
+
+    slvt share: PASS, 6655 of 56793 cells (11.72%, limit 25%) in build/flow/final/lze.odb
+    hold buffers: PASS, 2652 buffers of 206.1 um2 in 8646.1 um2 of cells (2.38%, limit under 8%) in build/flow/final/lze.odb
+    scan shift: PASS, 512-513 flops in each of 16 chains, every group on its own phase, from all four counter values, 13 enables of the 12 memories low throughout, build/flow/final/lze.odb
+    four-state reset: PASS, 659 checks of the control outputs, 0 with an unknown, s_axis_tready high in 184 samples once rst_n and presetn had acted
+    bist netlist: PASS, 13 one-background runs (clean and a stuck bit in each of 12 macros) on build/flow/synth/lze.v
+    bist netlist: PASS, 13 one-background runs (clean and a stuck bit in each of 12 macros) on build/flow/final/lze.odb
+    ir load: PASS, VDD 2.59% VSS 2.29% (limit 3%) at 49.3 mW, 1.25 x the larger of workload 39.460 and shift 9.357 mW, on the grid of build/flow/pdn.odb
+
+The floorplan and scan check passed (546,034 signal segments and 184,771 vias up from M1 pins judged), and so did
+the LEF check and the Liberty checks at SS and FF.
+
+The run repeats the two-part build of ``clean-4`` and ``post-route-4``. The clock tree's legalisation mirrored
+21,255 cells where the kept log of ``clean-4`` says 21,254, and the HPWL after it differs by 0.3 um, but the
+ECO's table matched row for row, its router again ended at 316 violations after a restart on DRT-1231, and the
+post-route repair again read 197 nets, resized 8 cells, inserted 27 buffers and ended at 0 violations. The final
+DEF has the same MD5 sum as that of ``post-route-4``. The two GDS files have the same length, and all 1,416 bytes
+in which they differ lie in the date fields of the 236 library and structure headers. Of the 123 figures in sign-off's report
+only the RTL simulation time differs from ``signoff-4b`` (11.39 against 12.15 s), and every check item but the
+record, which ``signoff-4b`` could not yet compare, has the same status and text.
+
+The release bars on the same database, ``signoff run --release`` with its own output folder (run
+``release-5``), gave:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lze: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in a clone without the locked limits beside it. ``signoff lock`` in the working
+checkout, where they are, gave LOCK PASS (0 of 1 locked files missing or changed), and ``make function``, which CI
+runs, includes the lock check. The design is signed off by ``clean-5``, ``signoff-5`` and ``release-5``. The one row in
+``signoff/pending`` is the IR load, which sign-off's ``ir`` check cannot take; the project's estimate in the same
+run meets the 3% target on both rails.
