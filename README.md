@@ -7,6 +7,8 @@ dictionary accepts. The block is one flat level, `lze`, in ASAP7 at 800 MHz, wit
 with staggered shift on four phase clocks, and memory BIST. It is signed off: one `make signoff` from a fresh
 clone of commit 5980315 with an empty build folder (run `clean-5`) built the final database and gave SIGNOFF PASS
 in the signoff command's whole run, the record included, and every project check passed (section Release 1.0).
+The IR load stands on the project's estimate, since sign-off's `ir` check cannot take it (section What is closed
+and what is open).
 
 ![Layout of run clean-5](runs/layout.png)
 
@@ -82,8 +84,8 @@ that load.
 Release 1.0 is commit 5980315. `make signoff THREADS=12` from a fresh clone of it, with an empty build folder
 and an empty HOME, ran for 128 minutes and ended with exit 0 (`clean-5`): SIGNOFF PASS in the whole run with the
 figures of `runs/signoff.csv` compared (`signoff-5`), and every project check passing. `signoff run --release` on
-the same database, with its own output folder (`release-5`), also gave SIGNOFF PASS with 28 checks passing. The commits after 5980315
-change only the README, `doc/` and `runs/`. The hand-off set is built by `make signoff` or `make views` and is
+the same database, with its own output folder (`release-5`), also gave SIGNOFF PASS with 28 checks passing. The
+commits after 5980315 change only the README, `doc/` and `runs/`. The hand-off set is built by `make signoff` or `make views` and is
 not kept in the repository:
 
 - `build/flow/views/lze.gds`, `lze.lef` and `lze_pins.csv` (pin order)
