@@ -433,6 +433,13 @@ in which they differ lie in the date fields of the 236 library and structure hea
 only the RTL simulation time differs from ``signoff-4b`` (11.39 against 12.15 s), and every check item but the
 record, which ``signoff-4b`` could not yet compare, has the same status and text.
 
+The ECO's router report of ``clean-5`` (``eco_drc.rpt``) holds 316 markers on 199 nets: 92 end-of-line
+keep-outs, 78 shorts, 59 cut spacings, 52 metal spacings, 18 rechecks, 15 end-of-line spacings and 2 minimum
+areas, 106 of them on M2, 64 on M3 and 56 on M4. 107 lie between x = 200 and 220 um, along the east edge of the
+literal memory column, and the nets with the most markers are VSS (48), VDD (18) and buffers that the ECO made
+(``net7727``, ``net7702``, ``net7647``). This count was read from the report; no trial has yet removed the cause
+inside the ECO, and the post-route repair's router, which reroutes those nets, ends at 0.
+
 The release bars on the same database, ``signoff run --release`` with its own output folder (run
 ``release-5``), gave:
 
