@@ -52,3 +52,12 @@ risk-report: $(VIEWS)/lze.lef
 	@$(VIEW_OPENROAD) scripts/views/risk_report.tcl > $(VIEWS)/risk_report.log 2>&1 || \
 		{ tail -20 $(VIEWS)/risk_report.log; exit 1; }; \
 	grep -E '^(loop|scan delay|slvt|risk)' $(VIEWS)/risk_report.log
+
+# views kept with the release
+# The LEF, the Liberty models and the pin order of the final database are committed in views/,
+# and sign-off's rebuilt check holds every later build to them.
+KEPT_VIEWS := lze.lef lze_slow.lib lze_typical.lib lze_fast.lib lze_pins.csv
+
+.PHONY: keep-views
+keep-views: $(VIEWS)/lze.lef
+	cp $(KEPT_VIEWS:%=$(VIEWS)/%) views/

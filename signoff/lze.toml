@@ -66,6 +66,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_in is unread and scan_out tied low in the RTL"
 
+# views kept with the release, held to every build
+[[rebuilt]]
+committed = "views/lze.lef"
+built = "$build/views/lze.lef"
+
+[[rebuilt]]
+committed = "views/lze_pins.csv"
+built = "$build/views/lze_pins.csv"
+
+[[rebuilt]]
+committed = "views/lze_slow.lib"
+built = "$build/views/lze_slow.lib"
+
+[[rebuilt]]
+committed = "views/lze_typical.lib"
+built = "$build/views/lze_typical.lib"
+
+[[rebuilt]]
+committed = "views/lze_fast.lib"
+built = "$build/views/lze_fast.lib"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
