@@ -22,14 +22,18 @@ SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl flow/don
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/floorplan_table.tcl
 PDN_INPUTS := flow/common.tcl flow/pdn.tcl
 SCAN_INPUTS := flow/common.tcl flow/clock_trace.tcl flow/scan.tcl
+PLACE_GLOBAL_INPUTS := flow/common.tcl flow/place_global.tcl constraints/lze_flow.sdc
+SPARES_INPUTS := flow/common.tcl flow/spares.tcl flow/spares_plan.tcl
 PLACE_INPUTS := flow/common.tcl flow/place.tcl constraints/lze_flow.sdc
 
-.PHONY: synth floorplan pdn scan place ir check timing clean FORCE
+.PHONY: synth floorplan pdn scan place-global spares place ir check timing clean FORCE
 
 synth: $(BUILD)/synth/lze.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+place-global: $(BUILD)/place_global.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/place.odb
 
 # a stamp whose time changes only when the hash of its inputs does
@@ -42,6 +46,8 @@ INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_pdn = $(PDN_INPUTS)
 INPUTS_scan = $(SCAN_INPUTS)
+INPUTS_place_global = $(PLACE_GLOBAL_INPUTS)
+INPUTS_spares = $(SPARES_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 
 $(BUILD)/synth/lze.v: $(BUILD)/synth.inputs
@@ -59,7 +65,14 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs $(BUILD)/floorplan.odb
 $(BUILD)/scan.odb: $(BUILD)/scan.inputs $(BUILD)/pdn.odb
 	$(OPENROAD) flow/scan.tcl > $(BUILD)/scan.log 2>&1 || (tail -20 $(BUILD)/scan.log; false)
 
-$(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/scan.odb
+$(BUILD)/place_global.odb: $(BUILD)/place_global.inputs $(BUILD)/scan.odb
+	$(OPENROAD) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || (tail -20 $(BUILD)/place_global.log; false)
+
+$(BUILD)/spares.odb: $(BUILD)/spares.inputs $(BUILD)/place_global.odb
+	$(OPENROAD) flow/spares.tcl > $(BUILD)/spares.log 2>&1 || (tail -20 $(BUILD)/spares.log; false)
+	@grep -E '^spares:' $(BUILD)/spares.log
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/spares.odb
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
 
 ir: $(BUILD)/pdn.odb
@@ -79,10 +92,11 @@ clean:
 
 # continuous integration
 # The model test, the bench with its mutants and coverage on the RTL, the flow through placement, the floorplan
-# and scan check with its run on bad copies of the placed database, and signoff's early run on it.
+# and scan check and the spare cell check with their runs on bad copies of the placed database, and signoff's
+# early run on it.
 .PHONY: test model-test function early picture congestion
 
-test: model-test function check floorplan-faults early
+test: model-test function check floorplan-faults spare-cells spare-faults early
 
 model-test:
 	python3 -m pytest -q model

@@ -10,7 +10,7 @@ VIEW_MODES := func shift capture
 VIEW_THREADS ?= 4
 VIEW_OPENROAD := openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit
 VIEWS_INPUTS := flow/common.tcl flow/views.tcl flow/views.mk scripts/views/libraries.tcl scripts/views/abstract.tcl \
-	scripts/views/pin_order.tcl scripts/views/mode_sdc.tcl constraints/lze_flow.sdc \
+	scripts/views/pin_order.tcl scripts/views/spare_list.tcl scripts/views/mode_sdc.tcl constraints/lze_flow.sdc \
 	$(VIEW_MODES:%=constraints/lze_%.sdc)
 INPUTS_views = $(VIEWS_INPUTS)
 
@@ -28,7 +28,7 @@ $(VIEW_MODES:%=$(VIEWS)/lze_%.sdc): $(VIEWS)/lze_%.sdc: $(BUILD)/views.inputs $(
 $(VIEWS)/lze.lef: $(BUILD)/views.inputs $(BUILD)/post_route.odb $(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib) $(VIEW_MODES:%=$(VIEWS)/lze_%.sdc)
 	cp $(BUILD)/final/lze.gds $(VIEWS)/lze.gds
 	$(VIEW_OPENROAD) scripts/views/abstract.tcl > $(BUILD)/views_abstract.log 2>&1 || (tail -20 $(BUILD)/views_abstract.log; false)
-	@grep -E '^pin order' $(BUILD)/views_abstract.log
+	@grep -E '^(pin order|spare list)' $(BUILD)/views_abstract.log
 
 # checks of the views
 # Each prints one verdict line and fails on its own, and the target fails when any of them does.
@@ -56,7 +56,7 @@ risk-report: $(VIEWS)/lze.lef
 # views kept with the release
 # The LEF, the Liberty models and the pin order of the final database are committed in views/,
 # and sign-off's rebuilt check holds every later build to them.
-KEPT_VIEWS := lze.lef lze_slow.lib lze_typical.lib lze_fast.lib lze_pins.csv
+KEPT_VIEWS := lze.lef lze_slow.lib lze_typical.lib lze_fast.lib lze_pins.csv lze_spares.csv
 
 .PHONY: keep-views
 keep-views: $(VIEWS)/lze.lef

@@ -447,13 +447,23 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Spare flops stay off the chains until a fix in metal uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
-        if {![dict exists $on_chain [$inst getName]]} {
-            fail "[$inst getName] is on no chain"
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $on_chain [$inst getName]]} {
+            fail "spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
         }
+        continue
+    }
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+        fail "[$inst getName] is on no chain"
     }
 }
 
@@ -464,7 +474,7 @@ proc spread {values} {
 }
 set chain_lengths [lmap chain [lsort -integer [array names chain_length]] {set chain_length($chain)}]
 set group_counts [lmap group {0 1 2 3} {set group_count($group)}]
-puts "scan flops $scan_flops, chains $chain_lengths, groups $group_counts"
+puts "scan flops $scan_flops, chains $chain_lengths, groups $group_counts, spare flops off the chains $spare_flops"
 if {[spread $chain_lengths] > 5.0} {
     fail [format "chain lengths differ by %.1f%%" [spread $chain_lengths]]
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] pin_order.tcl]
+source [file join [file dirname [info script]] spare_list.tcl]
 
 set views_dir [file join $build_dir views]
 file mkdir $views_dir
@@ -12,3 +13,4 @@ write_abstract_lef -bloat_occupied_layers [file join $views_dir lze.lef]
 write_verilog -remove_cells {FILLER* TAPCELL*} [file join $views_dir lze.v]
 
 puts "pin order: [write_pin_order [file join $views_dir lze_pins.csv]] pins"
+puts "spare list: [write_spare_list [file join $views_dir lze_spares.csv]] cells"

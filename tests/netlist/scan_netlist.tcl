@@ -96,13 +96,20 @@ set include [open [file join $output_dir chains.svh] w]
 puts $include "localparam int CHAIN_LENGTH \[16\] = '{[join $lengths {, }]};"
 close $include
 
+# Spare flops stay off the chains until a fix in metal uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
-puts "scan flops $scan_flops, on the chains $chained"
+puts "scan flops $scan_flops, on the chains $chained, spare flops off the chains $spare_flops"
 if {$chained != $scan_flops} {
     exit 1
 }
