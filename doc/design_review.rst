@@ -4,7 +4,8 @@ Peppermint-LZE design review
 The plan was reviewed before design work against the requirements, by working concrete cases through it. Each
 finding below was shown with its failing case, and the plan was fixed as stated without easing a requirement.
 Findings O1 to O5 concern ordinary operation, E1 to E5 limits, errors and mode changes, and B1 to B6 the budgets.
-Cases C1 to C6 came from a later reading of the plan and were handled the same way.
+Cases C1 to C6 came from a later reading of the plan and were handled the same way, and cases S1 to S4 from
+working the spare cell plan of release 1.1 through the same way.
 
 Bench runs are named by their plusargs, model cases by their names in ``tests/cases``, model tests by their
 function names in ``model/test_model.py``, and the project's checks by script path. The sign-off checks on a
@@ -196,3 +197,32 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - The interface's test entry rule, the test-clock check of ``+test=smoke``, ``tests/netlist/scan_shift.sh``
        from each of the four start values of the phase counter, which passes with the clearing ``tclk`` pulse and
        puts pulse 0 on another phase without it for starts 1 to 3
+   * - S1
+     - serious
+     - Unit groups placed from the register places of the scan stage miss the selector. Its registers lay around
+       x = 60 to 140 um, y = 120 to 160 um there and around x = 0 to 80 um, y = 40 to 120 um in the final
+       database of run ``clean-5``.
+     - The spare stage runs after global placement and takes each unit's mean register place from it.
+     - ``flow/spares.tcl``, the unit groups of run ``spares-1``
+   * - S2
+     - serious
+     - The floorplan check and the scan shift check count every SDF* cell as a scan flop that must be on a chain,
+       so 69 spare flops fail both.
+     - Spare flops are counted apart by name, and both checks fail when one is on a chain.
+     - ``make check`` and ``make checks`` on the databases of run ``spares-1``
+   * - S3
+     - minor
+     - Names from whole micrometres collide for two groups of one unit in adjacent rows (both
+       ``spare_apb_x188_y5``), and the stage stopped.
+     - A unit group's name carries its index, and the stage still stops on any repeated name.
+     - ``flow/spares.tcl``
+   * - S4
+     - serious
+     - The grid decides both the spare area and the reach. On the scan database of run ``clean-5``, at 24 um pitch
+       with 6 um of reach, the stage placed 82
+       grid groups, which with the unit groups take 122 um2 and bring the 52.7% of release 1.0 to about 52.95%,
+       within 25 um2 of the 53% limit. At 26 um with the same reach, 5 of the 11 grid columns fall on macros and
+       32 of 77 points get no group.
+     - A 28 um pitch with half a pitch of reach: 63 grid and 6 unit groups, 95.6 um2, and every row site within
+       21.2 um of a group.
+     - The spare cell check and the floorplan check on the final database of the release build

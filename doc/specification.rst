@@ -886,6 +886,146 @@ the one over the keep-out included, reaches two straps of its rail on each layer
 the file holds 134 VDD and 144 VSS points. The script fails when any bump meets no strap of its rail. The file
 is generated, so it is rewritten whenever the grid or the outline changes.
 
+Spare cells
+-----------
+
+The block is instantiated 32 times, so a late logic fix must be possible in metal and vias alone, with the base
+layers of release 1.1 unchanged. Groups of unused cells are therefore placed across the standard-cell area and
+near the logic that a fix is most likely to touch. A fix is built by lifting the inputs of spare cells off their
+tie net and wiring them, and their outputs, into the logic. It is then judged by sign-off's ``frozen`` check with
+``base_layers`` kept, which requires the same cells in the same places, fill included.
+
+Group
+~~~~~
+
+Every group holds the same twelve RVT cells, which abut in one row in this order, west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Master
+     - Count
+     - Use in a fix
+   * - ``inv_0``, ``inv_1``
+     - INVx2_ASAP7_75t_R
+     - 2
+     - Inversion, and a small driver
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - Gating and decoding
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - Gating, and a synchronous reset term in front of a flop
+   * - ``aoi21``, ``oai21``
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 2
+     - A two-way multiplexer or an enable term in one stage
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - Compares and parity
+   * - ``buf``
+     - BUFx4f_ASAP7_75t_R
+     - 1
+     - A long wire or a new fanout
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - A register or a pipeline stage, of the kind that every register of the design uses
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - Holds every input of the group low
+
+A group is 5.13 um wide and covers 1.385 um2. The tie cell sits in the middle, so every input that it holds is
+within 2.7 um of it. Every input is tied low, the flop's ``D``, ``SI``, ``SE`` and ``CLK`` included, which keeps
+the group static and leaves no input floating. Every output is left unconnected. Each group's tie net is named
+``<group>_low`` and reaches only that group's pins.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``, with its plan in ``flow/spares_plan.tcl``) runs after global placement and
+before repair and legalisation. It places grid groups and unit groups.
+
+Grid groups
+   Grid points lie every 28 um in x and y from (14, 14) um, 70 points over the die. Each group goes to the run of
+   free sites whose centre is nearest its point and within 14 um of it, half a pitch. Free means clear of macros
+   and their 2 um halos, taps, endcaps, placement blockages and other spare groups. A point with no such run lies
+   deep in a macro and gets no group. 63 points get a group and 7 do not.
+
+Unit groups
+   Two groups go beside each of three units, at the free run nearest the mean place of the unit's registers after
+   global placement: the register side of ``lze_apb`` (``u_apb``, its engine excluded), the token selector
+   (``u_front.u_select``, its token FIFO excluded) and the coder's control (``u_coder``, its probability store
+   and range coder excluded). These hold the mode and status logic, the lazy rule and the coding sequence, where
+   a late fix is most likely.
+
+The stage fails unless it places exactly 63 grid groups and 6 unit groups. The groups are placed before
+legalisation, so the standard cells are legalised around them and the later repairs see them in place.
+
+The 69 groups hold 828 cells and 95.6 um2, 1.1% of the cell area. Every row site lies within 21.2 um of a
+group's tie cell, and half of them within 9.7 um (run ``spares-1``, on the placed database).
+
+Names
+~~~~~
+
+A group is named by its place, so that a fix finds it by place and kind. A grid group is
+``spare_x<X>_y<Y>`` and a unit group ``spare_<unit><n>_x<X>_y<Y>``, where X and Y are the whole micrometres of the
+group's southwest corner in die coordinates, ``<unit>`` is ``apb``, ``select`` or ``coder`` and ``<n>`` is 0 or 1.
+Each cell is ``<group>_<kind>`` with the kinds of the table above, for example ``spare_x11_y125_nand2_0`` or
+``spare_apb0_x188_y6_flop``. The hand-off views include ``lze_spares.csv``, one line a spare cell with its group,
+kind, master, place, orientation and tie net.
+
+Protection
+~~~~~~~~~~
+
+Spare cells are placed FIRM, and the cells and their tie nets are marked dont_touch. Legalisation, the
+placement repair, the clock tree, the global route repair, the ECO and the post-route repair then neither move,
+resize nor buffer them, and filler goes around them. Their inputs are constant, so they start and end no timed
+path, and their clock pins are constant, so they are not clock tree sinks.
+
+Spare flops in a fix
+~~~~~~~~~~~~~~~~~~~~
+
+Every register of the design resets synchronously, and the kit's flops have no reset pin. A spare flop in a fix
+takes its clock and reset as follows.
+
+Clock
+   ``CLK`` is lifted off the tie net and connected to the output net of the nearest leaf buffer of the clock tree
+   of its domain (a ``clkbuf_leaf_*`` net of ``clk``, or of ``pclk`` for the APB registers). A leaf drives at most
+   16 sinks within 30 um (section Clock tree), so the fix adds one sink to it, and the fix's own timing run judges
+   that leaf's skew and slew.
+
+Reset
+   The reset term goes in front of ``D`` through spare gates of the same group, which AND the next state with the
+   domain's synchronised active-low reset (``nand2_0`` and ``inv_0``), as the synthesised registers do.
+
+Scan
+   Spare flops stay out of the scan chains, with ``SI`` and ``SE`` tied low. A flop used by a fix is therefore not
+   scanned unless the fix also splices it into the nearest chain: ``SI`` from a chain flop's ``QN``, its own
+   ``QN`` to the ``SI`` that the chain flop fed, and ``SE`` on the scan enable net of that chain's group. One more
+   flop keeps the chain within the 5% balance (513 to 514 of a mean of 512.4). The project's scan checks leave
+   spare flops out and fail when one is on a chain, so a fix that splices one must list it in those checks.
+
+Checks
+~~~~~~
+
+``make checks`` runs the spare cell check (``scripts/checks/spare_cells``) on the final database against the
+spare stage's database. It fails unless every planned cell is present with its master, place, orientation and
+FIRM status, is marked dont_touch, has every input on its own group's tie net and every output unconnected, and
+unless each tie net reaches only its group. Each grid group must lie within 14 um of its own grid point, and every
+row site within one pitch of a group. ``make faults`` runs it on copies of the database with a spare cell used,
+removed and moved, and fails unless it fails each copy on that cell.
+
+Sign-off's ``structure`` check has no finding for the spare cells, because their outputs have no nets, and
+``equiv`` and ``rtl`` prove the final netlist equal with them in. An ``[[allow]]`` entry naming them would match
+no finding, which fails the check's own ``listed`` item, so they are not listed there.
+
 Sizes and margins
 -----------------
 
