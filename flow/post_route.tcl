@@ -11,9 +11,9 @@ set_routing_resources
 set block [ord::get_db_block]
 
 # The ECO's router left 316 violations and two open nets at one cell's pins, and 17 pins over the
-# slew limit at SS (runs clean-4 and signoff-4). This stage repairs slew on the extracted wires of
-# the ECO's database and routes again the nets that it touches and every net that the ECO's router
-# reported, in one session, so that an incremental global route follows every change.
+# slew limit at SS (runs clean-4 and signoff-4). This stage repairs slew and setup on the extracted
+# wires of the ECO's database and routes again the nets that it touches and every net that the
+# ECO's router reported, in one session, so that an incremental global route follows every change.
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build_dir eco_after.spef]
 }
@@ -46,6 +46,15 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# setup
+# The ECO times a net that it routes again on the placement estimate. In run spares-1 it had every
+# path at +10.7 ps or more at SS, and its router left the 80 um net from _62484_ to
+# u_front.u_match.b_window[0][57] at -27.0 ps, so setup is repaired here on the extracted wires
+# too, with the ECO's margin.
+report_corner_slack "before the setup repair"
+repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 10 -skip_buffer_removal
+report_corner_slack "after the setup repair, estimated"
 
 # legalise
 # Cells that kept their master and place are locked, so that only new and resized cells move.

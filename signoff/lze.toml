@@ -76,6 +76,10 @@ committed = "views/lze_pins.csv"
 built = "$build/views/lze_pins.csv"
 
 [[rebuilt]]
+committed = "views/lze_spares.csv"
+built = "$build/views/lze_spares.csv"
+
+[[rebuilt]]
 committed = "views/lze_slow.lib"
 built = "$build/views/lze_slow.lib"
 
