@@ -47,6 +47,46 @@ with the same worst figures.
        names the register nearest its clock's mean arrival as its reference pin, so the files need none of the
        signoff command's helpers.
 
+Spare cells
+-----------
+
+The base layers hold 69 groups of spare cells for a logic fix in metal and vias alone, 828 cells and 95.6 um2
+(Peppermint-LZE specification, section Spare cells). Every group holds the same twelve RVT cells in one row:
+two INVx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x2, a BUFx4f, an SDFHx1 scan flop and the
+TIELOx1 that holds every input of the group low. Outputs are unconnected. The cells are FIRM and dont_touch.
+
+Grid groups
+   63 groups at the grid points every 28 um in x and y from (14, 14) um, each on the free run of sites nearest
+   its point and within 14 um of it. The seven points deep in a macro have none. Every row site of the block
+   lies within 21.2 um of a group.
+
+Unit groups
+   Two groups beside the mean place of the registers of each unit where a late fix is most likely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Groups
+     - Southwest corner (um)
+     - Beside
+   * - ``spare_apb0_x188_y6``, ``spare_apb1_x188_y6``
+     - (188, 6)
+     - The APB registers (77 registers around (191, 6) um)
+   * - ``spare_select0_x59_y78``, ``spare_select1_x59_y78``
+     - (59, 78)
+     - The token selector (229 registers on both sides of ``u_chain0``, with their mean place at (52, 78) um)
+   * - ``spare_coder0_x153_y37``, ``spare_coder1_x153_y37``
+     - (153, 37)
+     - The coder's control (195 registers around (155, 37) um)
+
+A group is named by its southwest corner in whole micrometres of die coordinates, and a cell by its group and
+kind (``spare_x151_y97_flop``, ``spare_coder0_x153_y37_nand2_1``). Each group's tie net is ``<group>_low``.
+``views/lze_spares.csv`` lists every spare cell with its group, kind, master, place, orientation and tie net, for
+the chip's ECO flow. A fix lifts the inputs that it needs off the tie net. A spare flop takes its clock from the
+nearest leaf net of its domain's tree (``clkbuf_leaf_*``), its reset through spare gates in front of ``D``, and
+stays off the scan chains unless the fix splices it into one.
+
 Outline and pins
 ----------------
 

@@ -109,13 +109,14 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make test          # what CI runs: model test, bench and mutants, flow to placement, checks, early sign-off
     make model-test    # the reference model against liblzma and the committed cases
     make function      # signoff lock, design, bench and mutants
-    make place         # synthesis, floorplan, grid, scan and placement in build/flow
+    make place         # synthesis, floorplan, grid, scan, global placement, spare cells and placement in build/flow
+    make spares        # the spare cell stage alone, after global placement (make place-global)
     make check         # floorplan and scan check on the placed database
     make early         # signoff's early run on the placed database
     make ir            # IR estimate on the grid
     make picture       # runs/place.png from the placed database
-    make checks        # SLVT share, hold buffers, scan shift, four-state reset, BIST on both netlists, IR load
-    make faults        # the floorplan, netlist and IR load checks on bad copies of their inputs
+    make checks        # SLVT share, hold buffers, spare cells, scan shift, four-state reset, BIST on both netlists, IR load
+    make faults        # the floorplan, netlist, IR load and spare cell checks on bad copies of their inputs
     make shift-power   # power in scan shift with random fill, from a netlist simulation
     make congestion    # runs/congestion.png from the global-route database
     make cts           # clock tree and repair
@@ -124,6 +125,7 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make final eco     # fill and GDS, the ECO in every mode and corner on extracted parasitics
     make post-route    # slew repair and routing again of the ECO router's reported nets
     make views view-checks    # the hand-off views and their checks against the final database
+    make keep-views    # copy the LEF, Liberty models, pin order and spare list into views/
     make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
     make layout-picture LAYOUT_RUN=NAME   # runs/layout.png from the final DEF
     make signoff       # everything from a clean checkout past the setup gate, views, signoff's whole run, the project's checks
@@ -145,4 +147,5 @@ changes. `build` may be a link to a cache folder.
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review and integration notes |
+| `views/` | the hand-off views of the newest release: LEF, Liberty at SS, TT and FF, pin order, spare list |
 | `runs/` | the table of runs, run records, pictures and report excerpts |
