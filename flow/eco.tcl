@@ -145,8 +145,25 @@ odb::read_db $reference $block_file
 set before {}
 set pin_counts {}
 set reference_block [[$reference getChip] getBlock]
+proc pin_nets {inst} {
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pairs [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pairs
+}
+
+# the same nets on other pins, as a pin swap leaves them
+proc swapped {before now} {
+    expr {$before ne $now && [lsort [dict values $before]] eq [lsort [dict values $now]]}
+}
+
 foreach inst [$reference_block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus] \
+        [pin_nets $inst]]
 }
 foreach net [$reference_block getNets] {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
@@ -178,12 +195,16 @@ check_placement -verbose
 
 # wires of touched nets
 # A net is touched when it is new, when it gained or lost a pin, or when one of its cells is new,
-# resized or moved. Its old wires go, so that the router builds it afresh.
+# resized, moved or has nets swapped between its pins. Its old wires go, so that the router builds
+# it afresh. Timing repair swaps the nets of like pins in place, and with only the other tests the
+# wires of _65386_'s A1 and A2 still ended at each other's pins (runs clean-4 and spares-1), which
+# sign-off's LVS found open.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now
+        && ![swapped [lindex [dict get $before $name] 4] [pin_nets $inst]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

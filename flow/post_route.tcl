@@ -33,9 +33,26 @@ close $channel
 puts "nets in the ECO's router report: [dict size $reported]"
 
 # state before the edits
+# Nets swapped between like pins count as a change of the cell, as in the ECO.
+proc pin_nets {inst} {
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pairs [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pairs
+}
+
+# the same nets on other pins, as a pin swap leaves them
+proc swapped {before now} {
+    expr {$before ne $now && [lsort [dict values $before]] eq [lsort [dict values $now]]}
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus] \
+        [pin_nets $inst]]
 }
 set pin_counts {}
 foreach net [$block getNets] {
@@ -78,7 +95,8 @@ set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now
+        && ![swapped [lindex [dict get $before $name] 4] [pin_nets $inst]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
