@@ -56,15 +56,19 @@ units = [
     ("u_apb", r"u_apb", 0x9c755f),
     ("u_mbist", r"u_mbist", 0xb07aa1),
     ("u_test_clocks", r"u_test_clocks", 0xe7298a),
+    ("spare cells", r"spare", 0x000000),
     ("rest, clock tree", r"u_\w+", 0xcfcfcf),
 ]
 rest = len(units) - 1
+spare = rest - 1
 unit_pattern = re.compile("^(?:" + "|".join(f"({pattern})" for name, pattern, colour in units) + r")\.")
 clock_tree = re.compile(r"clkbuf|clkload|clock_balance|delaybuf")
 
 def unit_of(name):
     if clock_tree.match(name):
         return rest
+    if name.startswith("spare_"):
+        return spare
     match = unit_pattern.match(name)
     return match.lastindex - 1 if match else None
 
