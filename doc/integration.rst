@@ -4,18 +4,24 @@ Peppermint-LZE integration notes
 Peppermint-LZE is one LZMA compression engine, hardened flat as the block ``lze`` in ASAP7 and placed 32 times on
 the storage offload chip. It takes blocks from the router on its west edge and sends streams to the DMA across
 the die from its east edge. Its ports, registers and reset behaviour are specified in Peppermint-LZE interface,
-and its structure in Peppermint-LZE specification. The design is signed off by the release build, run
-``clean-5``, and its one open item, the IR load that sign-off's ``ir`` check cannot take, stands in the README.
+and its structure in Peppermint-LZE specification. Release 1.1 is signed off by its release build, run
+``clean-6``, and its one open item, the IR load that sign-off's ``ir`` check cannot take, stands in the README.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database, ``build/flow/final/lze.odb``, which is the database after
-the ECO and the post-route repair, into ``build/flow/views``. ``make view-checks`` then checks them against that database (section Checks of
-the views). The views are build output and are not kept in the repository. The figures in these notes come from
-the final database of run ``post-route-4`` and its views, unless a section names another run. The release build
-``clean-5`` rebuilt that database from one commit: its final DEF has the same MD5 sum, and its view checks passed
-with the same worst figures.
+the ECO and the post-route repair, into ``build/flow/views``. ``make view-checks`` then checks them against that
+database (section Checks of the views). The LEF, the three Liberty models, the pin order and the spare list of
+the newest release are also kept in ``views/``, copied there by ``make keep-views``. Sign-off's ``rebuilt`` check
+compares each kept file with the one just built in every whole run, so the interface, the port timing and the
+spare cells that chip integration took cannot change unnoticed. The GDS, netlist, SPEF and mode SDCs stay build
+output, and the release record gives the SHA-256 of the GDS.
+
+The LEF and the pin order of release 1.1 equal those of release 1.0, so the block's interface is unchanged. The
+Liberty models of 1.1 replace those of 1.0, whose figures moved past sign-off's tolerance of 1% or 0.5 ps when
+the spares moved cells and wires (run record Release 1.1). Figures in these notes come from the final database of
+the release build ``clean-6`` and its views, unless a section names another run.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +174,13 @@ share of the supply budget.
    * - Load
      - Static drop at SS
      - Source
-   * - IR load, 49.3 mW: the workload's 39.46 mW with the specified SRAM powers, times 1.25 (shift with random
+   * - IR load, 49.4 mW: the workload's 39.49 mW with the specified SRAM powers, times 1.25 (shift with random
        fill draws 9.36 mW)
-     - VDD 2.59% (16.3 mV), VSS 2.29% (14.5 mV)
-     - grid estimate, ``scripts/ir_estimate.tcl`` from ``make checks`` in run ``clean-4``
-   * - Workload at Liberty's macro power, 44.21 mW
+     - VDD 2.59%, VSS 2.29%
+     - grid estimate, ``scripts/ir_estimate.tcl`` from ``make checks`` in run ``clean-6``
+   * - Workload at Liberty's macro power, 44.24 mW
      - 2.06% on the worse rail
-     - sign-off's ``ir`` check, run ``signoff-4``
+     - sign-off's ``ir`` check, run ``signoff-6``
 
 Clocks
 ------
@@ -207,8 +213,8 @@ Clocks
 The insertion delay is the late arrival of the clock's rising edge at a register's clock pin, counted from the
 edge at the block's clock port, on the final database with its extracted parasitics and without derates. Skew is
 the spread of that arrival over the registers. Both come from ``make clock-report``
-(``scripts/views/clock_report.tcl``) on the final database of run ``post-route-4``, one session a mode and
-corner. Port
+(``scripts/views/clock_report.tcl``) on the final database of run ``spares-2``, whose final DEF is that of
+the release build ``clean-6``, one session a mode and corner. Port
 budgets count from the mean arrival, so a chip clock that reaches the block's clock port earlier than its own
 registers by the mean insertion delay puts the block's port registers in step with its own.
 
@@ -226,85 +232,85 @@ registers by the mean insertion delay puts the block's port registers in step wi
    * - ``clk``, 8,120
      - func
      - SS
-     - 485.8 to 589.3
-     - 521.5
-     - 103.5
-     - 490.0 to 574.6
+     - 489.9 to 608.0
+     - 544.4
+     - 118.2
+     - 502.9 to 595.4
    * - ``clk``
      - func
      - FF
-     - 273.5 to 340.4
-     - 298.0
-     - 66.9
-     - 269.4 to 352.1
+     - 275.8 to 356.9
+     - 312.0
+     - 81.1
+     - 283.7 to 349.7
    * - ``pclk``, 79
      - func
      - SS
-     - 387.2 to 389.5
+     - 387.3 to 389.6
      - 388.3
      - 2.3
      -
    * - ``pclk``
      - func
      - FF
-     - 202.5 to 204.8
-     - 203.6
-     - 2.2
+     - 202.6 to 204.9
+     - 203.7
+     - 2.3
      -
    * - ``tclk``, 8,120
      - capture
      - SS
-     - 489.1 to 625.7
-     - 545.0
-     - 136.6
-     - 501.7 to 610.9
+     - 476.2 to 627.2
+     - 537.8
+     - 151.0
+     - 489.2 to 602.2
    * - ``tclk``
      - capture
      - FF
-     - 262.5 to 364.1
-     - 298.4
-     - 101.7
-     - 268.9 to 347.3
+     - 254.3 to 364.3
+     - 295.5
+     - 110.1
+     - 260.3 to 349.0
    * - ``tclk_phase2``, 79 ``pclk`` registers
      - capture
      - SS, FF
-     - 590.5 to 592.8, 301.7 to 303.9
-     - 591.6, 302.8
-     - 2.3, 2.2
+     - 588.5 to 590.8, 301.0 to 303.3
+     - 589.5, 302.0
+     - 2.3, 2.3
      -
    * - ``tclk_phase0``, 2,050
      - shift
      - SS, FF
-     - 518.2 to 564.6, 278.0 to 317.5
-     - 542.0, 297.7
-     - 46.4, 39.5
-     - 530.9 to 601.7, 285.6 to 356.6
+     - 505.2 to 559.4, 272.2 to 312.6
+     - 531.3, 293.4
+     - 54.2, 40.4
+     - 518.2 to 575.9, 280.3 to 337.2
    * - ``tclk_phase1``, 2,050
      - shift
      - SS, FF
-     - 541.8 to 579.2, 276.6 to 309.3
-     - 558.4, 288.8
-     - 37.4, 32.7
-     - 554.1 to 575.5, 283.0 to 302.5
+     - 523.0 to 562.4, 268.4 to 302.3
+     - 540.3, 280.8
+     - 39.3, 33.9
+     - 535.1 to 556.9, 274.4 to 294.0
    * - ``tclk_phase2``, 2,051
      - shift
      - SS, FF
-     - 592.2 to 668.5, 302.7 to 368.1
-     - 610.5, 328.0
-     - 76.3, 65.4
-     - 569.2 to 653.7, 300.8 to 366.8
+     - 589.2 to 658.1, 302.0 to 363.2
+     - 602.0, 323.9
+     - 68.9, 61.2
+     - 561.4 to 645.4, 297.4 to 363.3
    * - ``tclk_phase3``, 2,048
      - shift
      - SS, FF
-     - 570.7 to 655.2, 317.5 to 378.5
-     - 602.2, 340.7
-     - 84.5, 61.1
-     - 615.8, 353.2
+     - 579.4 to 658.0, 321.2 to 378.8
+     - 610.9, 345.6
+     - 78.7, 57.6
+     - 631.5, 363.4
 
-The two registers of the phase counter hang on the leaf buffer of ``tclk``, behind its port buffer, at 61.7 ps at
+The two registers of the phase counter hang on the leaf buffer of ``tclk``, behind its port buffer, at 61.6 ps at
 SS and 35.6 ps at FF, and are left out of the ``tclk`` row. A phase's insertion counts from the ``tclk`` edge that
-it passes. Each ``scan_phase_clk[g]`` follows that edge by 130.8 to 145.2 ps at SS and 70.4 to 76.3 ps at FF at
-the output buffer of its pin, so the registers of group g are clocked 410 to 470 ps at SS and 220 to 270 ps at
+it passes. Each ``scan_phase_clk[g]`` follows that edge by 130.6 to 145.6 ps at SS and 70.3 to 76.4 ps at FF at
+the output buffer of its pin, so the registers of group g are clocked 400 to 480 ps at SS and 210 to 275 ps at
 FF, by their mean, after the edge that the test controller sees on ``scan_phase_clk[g]``.
 
 In shift and capture the ``pclk`` registers run on ``tclk_phase2`` beside the ``clk`` registers of group 2, and
@@ -380,12 +386,12 @@ arcs against ``clk``, ``pclk`` and ``tclk``:
   bound, and on ``rst_n`` setup and hold against ``tclk`` from capture.
 
 The input arcs include the block's own clock insertion, so their setup values are negative and their hold values
-large: data at ``s_axis_tdata`` must stay for 298 to 366 ps at SS, and 197 to 225 ps at FF, after the edge at the
-``clk`` port.
+large: in the models of release 1.1, data at ``s_axis_tdata`` must stay for 217 to 361 ps at SS, and 176 to
+228 ps at FF, after the edge at the ``clk`` port.
 
 The model's clock to output is the late arrival, and it serves for hold at the chip as well. On the final
-database the early arrival lies below it by up to 46.9 ps at SS and 20.7 ps at FF on ``clk`` outputs, 28.9 and
-10.1 ps on APB outputs, and 52.7 and 23.2 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
+database of ``clean-6`` the early arrival lies below it by up to 50.6 ps at SS and 24.2 ps at FF on ``clk``
+outputs, 28.8 and 10.0 ps on APB outputs, and 56.2 and 26.6 ps on ``tclk`` outputs in capture, so the chip's hold checks at the
 block's outputs must keep that margin. The model's clock to output also leaves out the capacitance of the wire
 from the block's last driver to its pin. It is therefore early by up to 27.4 ps on ``scan_out``, which its
 chain's last flop drives across the block, and on the views of run ``clean-3`` it was early by up to 8.4 ps on the
@@ -404,7 +410,7 @@ was seen to fail on a bad input.
 
    * - Check
      - Rule
-     - Result on the views of run ``post-route-4``
+     - Result on the views of run ``clean-6``
    * - ``scripts/views/check_lef``
      - The abstract's size equals the die, every signal pin has the direction, layer and rectangles of the final
        database, the supply pins have the database's layers and its straps on the top supply layer, every layer
@@ -416,7 +422,7 @@ was seen to fail on a bad input.
        and the model's constraints give every input's setup and hold and every output's clock to output against
        each clock at a port. They agree within 2 ps on setup and hold, within 10 ps on clock to output, and
        within 30 ps on clock to output at ``scan_out``, and no figure is missing on either side.
-     - passes at SS and FF: 909 figures each, clock to output within 24.6 ps at SS and 27.4 ps at FF
+     - passes at SS and FF: 909 figures each, clock to output within 24.8 ps at SS and 27.4 ps at FF
        (``scan_out[2]``)
 
 The tolerances on clock to output allow for the wire that the model leaves out (section Timing model). They
@@ -450,7 +456,8 @@ Test
 ----
 
 The block has full scan with 16 chains in four groups. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and
-belongs to group c/4, and each chain holds 512 or 513 flops on the final database of run ``post-route-4``. In shift each
+belongs to group c/4, and each chain holds 512 or 513 flops on the final database of run ``clean-6``. The 69
+spare flops are on no chain (section Spare cells). In shift each
 group runs on its own phase of ``tclk``, a quarter period apart, so only a quarter of the scan flops switch on any
 ``tclk`` edge and the memories are disabled.
 
@@ -517,8 +524,8 @@ on the macros in every mode:
 The timing models are not estimates in this sense, because every input and output is registered at the boundary
 and no port arc passes through a macro.
 
-Hold inside the block has little margin: the worst slack is +4.3 ps in capture at SS and +8.1 ps at FF in run
-``signoff-4b``, timed with the block's own tree and parasitics and one corner a session. The chip's flat timing
+Hold inside the block has little margin: the worst slack is +3.3 ps in capture and +3.8 ps in func and shift at
+FF in run ``signoff-6``, timed with the block's own tree and parasitics and one corner a session. The chip's flat timing
 adds its own tree ahead of the clock ports and its own wires at the block's edge, and nothing here bounds how
 far that moves hold on the block's internal paths. The chip's flat timing should therefore include the block's
 internal hold paths in every mode, and a path that reads negative there needs an ECO of the block.
@@ -527,6 +534,6 @@ Utilization
 -----------
 
 Two definitions are in use. The specification's utilization is the area of the standard cells (taps included,
-fill and decap excluded) and the macros over the core area less the keep-out, and it is 52.7% on the final
-database of run ``post-route-4``. Sign-off's figure divides the same area by the whole core and reads 51.9% in
-run ``signoff-4b``. The chip team should compare its own figures with the definition that matches them.
+fill and decap excluded) and the macros over the core area less the keep-out, and it is 52.9% on the final
+database of run ``clean-6``, spare cells included. Sign-off's figure divides the same area by the whole core and
+reads 52.1% in run ``signoff-6``. The chip team should compare its own figures with the definition that matches them.

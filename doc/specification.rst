@@ -645,8 +645,9 @@ of 280.4 by 188.0 um (``scripts/area_report.tcl``), within 1.6 um of the fixed o
 the first full pass (run ``route-5``) gave 280.5 by 188.1 um the same way.
 
 Utilization is the area of the standard cells (taps included, fill and decap excluded) and the macros over the
-core area less the keep-out, and it is 53% at the final database. Sign-off's own figure divides by the whole core
-and reads about 0.8 point lower.
+core area less the keep-out, and it is at most 53% at the final database. Sign-off's own figure divides by the
+whole core and reads about 0.8 point lower. Release 1.1 adds 95.6 um2 of spare cells (section Spare cells), and
+its final database reads 52.9% (run ``clean-6``).
 
 The core is cut into vertical bands, west to east, along the data flow. Macro bands are as wide as their macros'
 LEF width, so their edges are fixed. The logic bands share the remaining 169.67 um in the ratio of the first
@@ -969,7 +970,7 @@ The stage fails unless it places exactly 63 grid groups and 6 unit groups. The g
 legalisation, so the standard cells are legalised around them and the later repairs see them in place.
 
 The 69 groups hold 828 cells and 95.6 um2, 1.1% of the cell area. Every row site lies within 21.2 um of a
-group's tie cell, and half of them within 9.7 um (run ``spares-1``, on the placed database).
+group's tie cell (the spare cell check on the placed database of run ``spares-1``).
 
 Names
 ~~~~~

@@ -471,3 +471,88 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,646.1 without taps
      - ``closure.rst``
+   * - spares-1
+     - cda03e2 to a3ce004, with the synthesis, floorplan, grid and scan of clean-5
+     - global placement, spare cells and every later stage; the ECO's router left one path at -27.0 ps, which
+       the post-route setup repair of a3ce004 cleared
+     - 0.0 (post-route repair, flow SDC)
+     - 0.0
+     - +1.4 (FF, flow SDC)
+     - 0
+     - 0
+     - 8,742.4 without taps
+     - ``release_1_1.rst``
+   * - signoff-s1
+     - a3ce004, database of spares-1
+     - whole sign-off run: SIGNOFF FAIL on routing, LVS and parasitics, four nets open at two cells whose pins
+       the ECO had swapped; every other check passes
+     - +9.4
+     - 0.0
+     - +1.4 (capture, FF)
+     - 0
+     - 0; 4 open nets
+     - 8,742.4 without taps
+     - ``release_1_1.rst``
+   * - spares-2
+     - 1afb41f, database of spares-1 from the ECO on
+     - ECO, post-route repair and views again, with the nets of swapped pins routed again; the ECO's router left
+       the same path at -52.5 ps, and the post-route repair cleared it
+     - 0.0 (post-route repair, flow SDC)
+     - 0.0
+     - +3.3 (FF, flow SDC)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_1.rst``
+   * - signoff-s2
+     - 98cc55b, database of spares-2
+     - whole sign-off run with 1.0's record and the views of spares-2: SIGNOFF PASS, 30 checks pass
+     - +5.0
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_1.rst``
+   * - clean-6
+     - 98cc55b
+     - make signoff from a fresh clone with an empty build folder, through every stage, the views, sign-off and
+       the project's checks, exit 0 in 110 minutes; final DEF the same as spares-2's
+     - +5.0 (signoff-6)
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0 (the ECO's router and the post-route repair's, DRC)
+     - 8,742.2 without taps
+     - ``release_1_1.rst``
+   * - signoff-6
+     - 98cc55b, database of clean-6
+     - whole sign-off run inside make signoff, 1.0's record and the kept views compared: SIGNOFF PASS, 29 checks
+       pass
+     - +5.0
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_1.rst``
+   * - record-s2
+     - 98cc55b, database of spares-2
+     - whole sign-off run with --record, which wrote runs/signoff.csv: SIGNOFF PASS, record not applicable
+     - +5.0
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_1.rst``
+   * - release-6
+     - 3f17047, database of clean-6
+     - signoff run --release with the renewed record, own output folder: SIGNOFF PASS, 30 checks pass
+     - +5.0
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_1.rst``

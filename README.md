@@ -4,99 +4,118 @@ Peppermint-LZE is one of the 32 LZMA compression engines of a storage offload ch
 storage blocks of up to 8 KB on a 128-bit AXI4-Stream and returns each as a raw LZMA stream (lc=3, lp=0, pb=2,
 ended by the end-of-stream marker) on a 64-bit AXI4-Stream, which a standard LZMA1 decoder with an 8 KB
 dictionary accepts. The block is one flat level, `lze`, in ASAP7 at 800 MHz, with 12 SRAM macros, full scan
-with staggered shift on four phase clocks, and memory BIST. It is signed off: one `make signoff` from a fresh
-clone of commit 5980315 with an empty build folder (run `clean-5`) built the final database and gave SIGNOFF PASS
-in the signoff command's whole run, the record included, and every project check passed (section Release 1.0).
-The IR load stands on the project's estimate, since sign-off's `ir` check cannot take it (section What is closed
-and what is open).
+with staggered shift on four phase clocks, memory BIST, and 69 groups of spare cells for fixes in metal alone.
+Release 1.1 is signed off: one `make signoff` from a fresh clone of commit 98cc55b with an empty build folder
+(run `clean-6`) built the final database and gave SIGNOFF PASS in the signoff command's whole run, the record and
+the kept views included, and every project check passed (section Releases). The IR load stands on the project's
+estimate, since sign-off's `ir` check cannot take it (section What is closed and what is open).
 
-![Layout of run clean-5](runs/layout.png)
+![Layout of run clean-6](runs/layout.png)
 
-The layout of run `clean-5` from its final DEF (`make layout-picture`): the 12 macros in sand, named by
+The layout of run `clean-6` from its final DEF (`make layout-picture`): the 12 macros in sand, named by
 wrapper, standard cells coloured by unit (gates without a unit in their name take the unit of the cells on
-their nets), the M8 and M9 straps with VDD in dark red and VSS in light red, and the hatched keep-out at the
-northeast corner.
+their nets), the spare cell groups in black, the M8 and M9 straps with VDD in dark red and VSS in light red, and
+the hatched keep-out at the northeast corner.
 
 ## Targets
 
-Measured figures name the run that gave them. Runs are listed in `runs/README.rst`, and the release build is
-recorded in `runs/closure.rst`. `clean-5` is `make signoff THREADS=12` from a fresh clone of commit 5980315, with
-an empty build folder and an empty HOME, through every stage, the views, the signoff command's whole run
-(`signoff-5`) and the project's checks: 128 minutes, exit 0. Its final DEF is byte for byte that of the earlier
-two-part build `post-route-4`, and every figure of `signoff-5` but the RTL simulation time equals that of
-`signoff-4b`, so figures that other records name by `post-route-4` hold for this database.
+Measured figures name the run that gave them. Runs are listed in `runs/README.rst`, and release 1.1 is recorded
+in `runs/release_1_1.rst`. `clean-6` is `make signoff THREADS=12` from a fresh clone of commit 98cc55b, with an
+empty build folder and an empty HOME, through every stage, the views, the signoff command's whole run
+(`signoff-6`) and the project's checks. Figures of release 1.0 are in the section Releases and in
+`runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-5` (bench, goals) |
-| compressible workload | recorded | 8.675 cycles a byte | `signoff-5` (bench) |
+| incompressible blocks, steady state | at most 18.05 cycles a byte | 17.966 | `signoff-6` (bench, goals) |
+| compressible workload | recorded | 8.675 cycles a byte | `signoff-6` (bench) |
 | streams decoded by liblzma | every case | every case | `make model-test` |
-| bench, mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff-5` |
-| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-5`, `function` (CI) |
-| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-5` (gatesim) |
-| final netlist against synthesis and against the RTL | proved equal | proved, every `rtl` item passes | `signoff-5` (equiv, rtl) |
-| setup, every mode, SS, TT and FF, routed | no negative slack | met: func +10.7 ps at SS, +277.2 at TT, +364.4 at FF; shift +1,040.9 and capture +1,001.9 ps at SS | `signoff-5` |
-| hold, every mode, SS, TT and FF, routed | no negative slack | met: func +25.4, +18.1, +8.9 ps; shift +33.5, +24.0, +8.9 ps; capture +4.3, +13.0, +8.1 ps (SS, TT, FF); outputs met | `signoff-5` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met: slew at most 0.256 ns at SS (0.32 ns) | `signoff-5` |
-| clock slew, port skew, clock tree | sign-off's limits | met: clock pins 53.8 ps at most at TT (60 ps); `clk` port registers within 25.9 ps of their mean at SS (62.5 ps); `tclk` buffered | `signoff-5` |
-| insertion delay, mean at the registers | recorded | `clk` 513.5, 371.5, 293.6 ps; `pclk` 383.3, 267.4, 201.5 ps (SS, TT, FF) | `signoff-5` |
-| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.7% (8,882.0 um2 of cells with taps, 17,509.7 um2 of macros); sign-off's own figure 51.9% | `clean-5` (`make signoff`); areas by `scripts/area_report.tcl` on `post-route-4`, the same DEF |
-| outline | 282 x 188 um, 52,500 to 53,016 um2, 1.49 to 1.51 | 282 x 188 um, 53,016 um2, 1.5 | `signoff-5` (goals) |
-| cells | recorded | 56,793 cells, 8,646.1 um2 without taps | `clean-5` |
-| SLVT share of cells | at most 25% | 11.72% | `clean-5`, `make checks` |
-| hold buffers | under 8% of cell area | 2.38% | `clean-5`, `make checks` |
-| power, func workload and shift | recorded | 44.21 mW in func (29.75 mW of it Liberty's macro power), 9.36 mW in shift with random fill | `signoff-5` (power), `clean-5` (`make checks`) |
-| static IR drop at the workload's power, SS | within 3% per rail | 2.06% at 44.21 mW | `signoff-5` (ir) |
-| static IR drop at the IR load (1.25 x the larger of workload and shift, specified SRAM powers) | within 3% per rail | VDD 2.59%, VSS 2.29% at 49.3 mW (project's estimate) | `clean-5`, `make checks` |
-| scan groups and chains | balanced within 5% | 16 chains of 512 or 513 flops, four groups of 2,048 to 2,050 | `clean-5`, `make check` |
-| routing overflow | none | none at every global route | `clean-5` |
-| DRC, LVS, antennas | clean | DRC, LVS and the router check pass; the kit has no antenna rules | `signoff-5` |
-| hand-off views | GDS, LEF, Liberty per corner, pin order, netlist, SPEF, SDC | written from the final database, one corner a session; LEF and Liberty checks pass | `clean-5`, `make views view-checks` |
-| scan shift simulation of the final netlist | every chain shifts, each group on its own phase, memories disabled | passes from every start of the phase counter, 13 memory enables low throughout | `clean-5`, `make checks` |
-| BIST on the synthesised and final netlists, one background | correct status for every macro | passes, clean and with a fault in each macro | `clean-5`, `make checks` |
-| four-state reset simulation (Icarus) | no unknown control output | passes | `clean-5`, `make checks` |
+| bench, mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff-6` |
+| coverage, in CI | 90% lines and branches | 99.5% lines, 99.4% branches | `signoff-6`, `function` (CI) |
+| bench on the synthesised and final netlists | every run passes | 24 of 24 | `signoff-6` (gatesim) |
+| final netlist against synthesis and against the RTL | proved equal | proved, every `rtl` item passes, spare cells in | `signoff-6` (equiv, rtl) |
+| setup, every mode, SS, TT and FF, routed | no negative slack | met: func +5.0 ps at SS, +281.8 at TT, +368.0 at FF; shift +1,038.6 and capture +996.8 ps at SS | `signoff-6` |
+| hold, every mode, SS, TT and FF, routed | no negative slack | met: func +24.4, +15.8, +3.8 ps; shift +34.8, +24.1, +3.8 ps; capture +34.8, +13.9, +3.3 ps (SS, TT, FF); outputs met | `signoff-6` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met: slew at most 0.270 ns at SS (0.32 ns) | `signoff-6` |
+| clock slew, port skew, clock tree | sign-off's limits | met: clock pins 54.7 ps at most at TT (60 ps); `clk` port registers within 45.4 ps of their mean at SS (62.5 ps); `tclk` buffered | `signoff-6` |
+| insertion delay, mean at the registers | recorded | `clk` 536.3, 388.8, 307.6 ps; `pclk` 383.3, 267.4, 201.5 ps (SS, TT, FF) | `signoff-6` |
+| utilization (cells, taps, macros over core less keep-out) | 53% at the final database | 52.9% with the spare cells; sign-off's own figure 52.1% | `clean-6` (`make check`), `signoff-6` |
+| outline | 282 x 188 um, 52,500 to 53,016 um2, 1.49 to 1.51 | 282 x 188 um, 53,016 um2, 1.5 | `signoff-6` (goals) |
+| cells | recorded | 57,621 cells, 8,742.2 um2 without taps | `signoff-6` |
+| spare cells | 1 to 2% of cell area, placed, tied, unused, kept from repair | 69 groups, 828 cells, 95.6 um2 (1.09% of cell area); every row site within 21.2 um of a group | `clean-6`, `make checks` |
+| SLVT share of cells | at most 25% | 11.57% (6,665 of 57,621 cells) | `clean-6`, `make checks` |
+| hold buffers | under 8% of cell area | 2.34% (204.7 um2) | `clean-6`, `make checks` |
+| power, func workload and shift | recorded | 44.24 mW in func (29.75 mW of it Liberty's macro power), 9.36 mW in shift with random fill | `signoff-6` (power), `clean-6` (`make checks`) |
+| static IR drop at the workload's power, SS | within 3% per rail | 2.06% at 44.24 mW | `signoff-6` (ir) |
+| static IR drop at the IR load (1.25 x the larger of workload and shift, specified SRAM powers) | within 3% per rail | VDD 2.59%, VSS 2.29% at 49.4 mW (project's estimate) | `clean-6`, `make checks` |
+| scan groups and chains | balanced within 5% | 16 chains of 512 or 513 flops, four groups of 2,048 to 2,050; 69 spare flops off the chains | `clean-6`, `make check` |
+| routing overflow | none | none at every global route | `clean-6` |
+| DRC, LVS, antennas | clean | DRC, LVS and the router check pass; the kit has no antenna rules | `signoff-6` |
+| hand-off views | GDS, LEF, Liberty per corner, pin order, netlist, SPEF, SDC | written from the final database, one corner a session; LEF and Liberty checks pass; LEF, Liberty, pin order and spare list kept in `views/` and equal to the build's | `clean-6`, `make views view-checks`, `signoff-6` (rebuilt) |
+| scan shift simulation of the final netlist | every chain shifts, each group on its own phase, memories disabled | passes from every start of the phase counter, 13 memory enables low throughout | `clean-6`, `make checks` |
+| BIST on the synthesised and final netlists, one background | correct status for every macro | passes, clean and with a fault in each macro | `clean-6`, `make checks` |
+| four-state reset simulation (Icarus) | no unknown control output | passes | `clean-6`, `make checks` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the full RTL with three compare lanes, the
 self-checking bench (12 runs), mutants and coverage (both in CI), the constraints of the three modes and of the
 flow, and every stage to GDS as a make target: synthesis, floorplan, power grid, scan insertion in four groups
-of four chains, placement, clock tree, global route with the clock balance and repair, detailed route, fill, the
-ECO in every sign-off mode and corner, the post-route repair, and the hand-off views with their checks. One
-`make signoff` from a fresh clone of commit 5980315 (`clean-5`) built the final database, and on it the signoff
-command's whole run gives SIGNOFF PASS with 28 checks passing, the record's 19 items among them (`signoff-5`),
-and every project check passes. RTL freeze stands at commit a2d0e6d.
+of four chains, global placement, spare cells, placement repair, clock tree, global route with the clock
+balance and repair, detailed route, fill, the ECO in every sign-off mode and corner, the post-route repair of
+slew and setup, and the hand-off views with their checks. The spare cells have a project check that is run on
+bad copies too, and the LEF, Liberty models, pin order and spare list are kept in `views/`, held to every build
+by sign-off's `rebuilt` check. One `make signoff` from a fresh clone of commit 98cc55b (`clean-6`) built the final
+database, and on it the signoff command's whole run gives SIGNOFF PASS (29 checks passing, the record's 19 items and the six kept views among them), and every project
+check passes. RTL freeze stands at commit a2d0e6d, and release 1.1 changed no RTL.
 
 Open:
 
 - The IR load, which sign-off's `ir` check cannot take (below). It is the only row in `signoff/pending`.
+- Sign-off's `structure` check does not name the spare cells. It has no finding for them, since their outputs
+  have no nets, and an `[[allow]]` entry that matches no finding fails the check, so they are not listed there.
+  The project's spare cell check names every one.
+- Hold margin inside the block is small: +3.3 ps in capture and +3.8 ps in func and shift at FF (`signoff-6`).
+- The path into `u_front.u_match.b_window[0][57]` hangs on one 80 um net. The ECO's router left it at -27.0
+  and -52.5 ps in two runs, and the post-route repair's setup pass brought it back (`runs/release_1_1.rst`).
 
 Sign-off's `ir` check judges the drop at the workload's power and has no setting for the specification's IR
 load. That item stays open in `signoff/pending` with a reason starting 'tool:', and the project's estimate
 (`scripts/ir_estimate.tcl`, run by `make checks` from the same run's workload and shift figures) stands in. On
-the grid of commit 7f8eaf2, with M8 and M9 straps that cross the keep-out to its VDD bump, it reads VDD 2.59% and
-VSS 2.29% at 49.3 mW in `clean-5`. At the workload's power the estimate reads about 0.7 point above sign-off on
-VDD (`runs/power_grid.rst`). The settings of signoff 1.6d, the version that ran `signoff-5`, still have no key for
+the grid of commit 7f8eaf2, with M8 and M9 straps that cross the keep-out to its VDD bump, it reads VDD 2.59%, VSS 2.29% at 49.4 mW in
+`clean-6`. At the workload's power the estimate reads about 0.7 point above sign-off on VDD
+(`runs/power_grid.rst`). The settings of signoff 1.6d, the version that ran `signoff-6`, still have no key for
 that load.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5980315. `make signoff THREADS=12` from a fresh clone of it, with an empty build folder
-and an empty HOME, ran for 128 minutes and ended with exit 0 (`clean-5`): SIGNOFF PASS in the whole run with the
-figures of `runs/signoff.csv` compared (`signoff-5`), and every project check passing. `signoff run --release` on
-the same database, with its own output folder (`release-5`), also gave SIGNOFF PASS with 28 checks passing. The
-commits after 5980315 change only the README, `doc/` and `runs/`. The hand-off set is built by `make signoff` or `make views` and is
-not kept in the repository:
+| release | commit | runs | what changed | main figures |
+|---|---|---|---|---|
+| 1.0 | 5980315 | `clean-5`, `signoff-5`, `release-5` | first release: the whole design, signed off | setup +10.7 ps and hold +4.3 ps at worst; 52.7%; 56,793 cells, 8,646.1 um2; 44.21 mW; IR load VDD 2.59%, VSS 2.29% |
+| 1.1 | 98cc55b | `clean-6`, `signoff-6`, `release-6` | 69 groups of spare cells in the base layers; views kept in `views/` and held by `rebuilt`; post-route setup repair; pin swaps routed again; no RTL change | setup +5.0 ps and hold +3.3 ps at worst; 52.9%; 57,621 cells, 8,742.2 um2; 44.24 mW; IR load VDD 2.59%, VSS 2.29% at 49.4 mW |
 
-- `build/flow/views/lze.gds`, `lze.lef` and `lze_pins.csv` (pin order)
-- `lze_slow.lib`, `lze_typical.lib` and `lze_fast.lib` (SS, TT, FF), each from a session of its own
-- `lze.v`, the final netlist, and `lze_slow.spef`, `lze_typical.spef`, `lze_fast.spef`
-- `lze_func.sdc`, `lze_shift.sdc` and `lze_capture.sdc`
-- `doc/integration.rst`, the integration notes
+### Release 1.1
 
-The open item of the release is the IR load above. Macro timing and power rest on typical-only fakeram views,
-so those figures are estimates. The ECO's own router still ends with violations (316 in `clean-5`), which the
-post-route repair's router clears (0 in `clean-5`).
+Release 1.1 is commit 98cc55b. `make signoff THREADS=12` from a fresh clone of it, with an empty build folder
+and an empty HOME, ran for 110 minutes and ended with exit 0 (`clean-6`): SIGNOFF PASS in the whole run
+with the figures of 1.0's `runs/signoff.csv` compared and the kept views equal to the build's (`signoff-6`), and
+every project check passing. `runs/signoff.csv` was then renewed with `--record` on the same final DEF (`record-s2`), and `signoff run --release` on the database of `clean-6` with the renewed figures and its own output folder (`release-6`) gave SIGNOFF PASS with 30 checks passing. The commits after 98cc55b change only the README, `doc/` and
+`runs/`. The record of the release, with the figures before and after, is `runs/release_1_1.rst`.
+
+The hand-off set: `views/` holds the LEF, the Liberty models at SS, TT and FF, the pin order and the spare list.
+`make signoff` or `make views` writes them with the rest of the set into `build/flow/views`: `lze.gds` (SHA-256
+a24c085f1fa1c66c0773ee558e7ab2701614c83cace4b7006b32b450e9b43ccd of `clean-6`; a rebuild gives the same layout, with
+other dates in the GDS headers), the final netlist `lze.v`, `lze_slow.spef`, `lze_typical.spef` and `lze_fast.spef`, and `lze_func.sdc`,
+`lze_shift.sdc` and `lze_capture.sdc`. The integration notes are `doc/integration.rst`.
+
+Macro timing and power rest on typical-only fakeram views, so those figures are estimates.
+
+### Release 1.0
+
+Release 1.0 is commit 5980315. `make signoff THREADS=12` from a fresh clone of it ran for 128 minutes and ended
+with exit 0 (`clean-5`): SIGNOFF PASS with 28 checks passing (`signoff-5`), and every project check passing.
+`signoff run --release` on the same database (`release-5`) also gave SIGNOFF PASS. Its views are those of
+commit 6439671 in `views/`, and its figures are in `runs/closure.rst`.
 
 ## Tools
 
