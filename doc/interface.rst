@@ -208,8 +208,8 @@ The registers are 32 bits wide at word offsets. An address whose bits 1:0 are no
      - ``ID``
      - RO
      - ``pclk``
-     - 0x4C5A4501
-     - Identity
+     - 0x4C5A4502
+     - Bits 31:8 0x4C5A45 (``LZE``), bits 7:0 interface revision (2)
    * - 0x004
      - ``STATUS``
      - RO
@@ -227,7 +227,7 @@ The registers are 32 bits wide at word offsets. An address whose bits 1:0 are no
      - RO
      - ``clk``
      - 0 (``rst_n``)
-     - Bits 11:0 fail flag of each macro, bit 16 ``done``, bit 17 ``running``
+     - Bits 11:0 fail flag of each macro, bit 16 ``done``, bit 17 ``running``, bit 18 ``fail``
    * - 0x010
      - ``BLOCKS_IN``
      - RO
@@ -254,6 +254,24 @@ The registers are 32 bits wide at word offsets. An address whose bits 1:0 are no
      - 32 bits for software
 
 Bits not listed read 0 and ignore writes.
+
+The revision field of ``ID`` changes whenever the register map does, so that software can tell the engines
+apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Revision
+     - Release
+     - Change
+   * - 1
+     - 1.0, 1.1
+     - First register map
+   * - 2
+     - 1.2
+     - ``BIST_STATUS`` bit 18, ``fail``. The chip's boot firmware checks the BIST result of 32 engines and reads
+       one bit an engine instead of decoding twelve flags. Made in metal alone on release 1.1's layout.
 
 Fields
 ~~~~~~
@@ -282,6 +300,11 @@ Fail flags
    Bit b is set when any read of macro b differs from the expected word (bit order in section Memory instances).
    The flags are cleared when the March elements of the next run begin and keep their values until then. They
    are valid when ``done`` is 1.
+
+``fail``
+   The OR of the twelve fail flags, taken in the same ``clk`` cycle as the rest of ``BIST_STATUS``, so a read
+   always returns it equal to the OR of bits 11:0. It is valid when ``done`` is 1. Boot firmware that checks
+   many engines reads this one bit for each of them.
 
 ``start``
    Writing 1 requests a run. It reads 0. A start written while a run is pending or in progress is ignored

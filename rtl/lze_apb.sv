@@ -27,7 +27,7 @@ module lze_apb #(
   input  logic [MACROS-1:0] bist_fail
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4C5A_4501;
+  localparam logic [31:0] IDENTIFIER = 32'h4C5A_4502;
 
   localparam logic [2:0] ID = 3'd0;
   localparam logic [2:0] BIST_CONTROL = 3'd2;

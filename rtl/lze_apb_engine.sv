@@ -53,7 +53,7 @@ module lze_apb_engine #(
   always_comb begin
     case (request_index)
       STATUS: selected = {29'd0, bist_done, bist_running, !(front_idle && back_idle)};
-      BIST_STATUS: selected = {14'd0, bist_running, bist_done, {(16 - MACROS){1'b0}}, bist_fail};
+      BIST_STATUS: selected = {13'd0, |bist_fail, bist_running, bist_done, {(16 - MACROS){1'b0}}, bist_fail};
       BLOCKS_IN: selected = blocks_in;
       BLOCKS_OUT: selected = blocks_out;
       BYTES_OUT: selected = bytes_out;
