@@ -22,11 +22,12 @@ module lze_tb;
   localparam logic [11:0] REG_BYTES_OUT = 12'h018;
   localparam logic [11:0] REG_SCRATCH = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C5A4501;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A4502;
   localparam logic [31:0] BIST_START = 32'h1;
   localparam logic [31:0] BIST_ONE_BACKGROUND = 32'h2;
   localparam int BIST_DONE = 16;
   localparam int BIST_RUNNING = 17;
+  localparam int BIST_FAIL = 18;
 
   // ten operations on each of 2048 addresses, and nine passes unless one background is set
   localparam int BIST_PASS_CYCLES = 10 * 2048;
@@ -740,12 +741,48 @@ module lze_tb;
     return real'(block_end_cycle[last_block] - block_end_cycle[first_block]) / real'(bytes);
   endfunction
 
+  // reads of BIST_STATUS whose fail bit was checked while a run was in progress
+  int fail_checks_running = 0;
+  int fail_checks_flagged = 0;
+
   task automatic check_bist_status(input logic [31:0] status, input string what);
     if (status[BIST_DONE] && status[BIST_RUNNING]) begin
       error($sformatf("%s: BIST_STATUS %08x shows done and running together", what, status));
     end
-    if (status[31:18] != '0 || status[15:12] != '0) begin
+    if (status[31:19] != '0 || status[15:12] != '0) begin
       error($sformatf("%s: BIST_STATUS %08x has unlisted bits set", what, status));
+    end
+
+    // fail is taken in the same cycle as the flags, so it holds at every read, during a run too
+    if (status[BIST_FAIL] != |status[11:0]) begin
+      error($sformatf("%s: BIST_STATUS %08x has fail %b with flags %03x", what, status, status[BIST_FAIL],
+                      status[11:0]));
+    end
+    if (status[BIST_RUNNING]) begin
+      fail_checks_running++;
+      if (status[11:0] != '0) begin
+        fail_checks_flagged++;
+      end
+    end
+  endtask
+
+  task automatic report_fail_checks(input string what);
+    $display("%s: fail bit checked at %0d reads during runs, %0d of them with a flag set", what,
+             fail_checks_running, fail_checks_flagged);
+    if (fail_checks_running == 0) begin
+      error($sformatf("%s: no read of BIST_STATUS was taken during a run", what));
+    end
+  endtask
+
+  // ID is read-only, so every write gets PSLVERR and leaves it as it was
+  task automatic check_identity();
+    logic [31:0] patterns [5] = '{32'h0000_0000, 32'hFFFF_FFFF, ~ID_VALUE, 32'h4C5A_4501, 32'h4C5A_4503};
+    logic [3:0] strobes [5] = '{4'b1111, 4'b1111, 4'b0110, 4'b0001, 4'b0000};
+
+    expect_read(REG_ID, ID_VALUE);
+    for (int i = 0; i < 5; i++) begin
+      expect_write(REG_ID, patterns[i], strobes[i], 1'b1);
+      expect_read(REG_ID, ID_VALUE);
     end
   endtask
 
@@ -794,6 +831,7 @@ module lze_tb;
     expect_write(REG_BIST_CONTROL, all_backgrounds ? BIST_START : BIST_ONE_BACKGROUND | BIST_START, 4'b1111);
     start = cycle;
     apb_read(REG_BIST_STATUS, status, slave_error);
+    check_bist_status(status, what);
     if (!status[BIST_RUNNING] || status[BIST_DONE]) begin
       error($sformatf("%s: BIST_STATUS %08x right after the start, expected running", what, status));
     end
@@ -801,6 +839,13 @@ module lze_tb;
     if (status[11:0] != expected_fail) begin
       error($sformatf("%s: BIST fail flags %03x, expected %03x", what, status[11:0], expected_fail));
     end
+    if (status[BIST_FAIL] != (expected_fail != '0)) begin
+      error($sformatf("%s: BIST fail bit %b, expected %b", what, status[BIST_FAIL], expected_fail != '0));
+    end
+
+    // the fail bit belongs to BIST_STATUS alone
+    expect_read(REG_ID, ID_VALUE);
+    expect_read(REG_BIST_CONTROL, all_backgrounds ? 32'h0 : BIST_ONE_BACKGROUND);
 
     // engine_busy stays high through the head table clear after the run
     expect_read(REG_STATUS, 32'h5);
@@ -902,7 +947,7 @@ module lze_tb;
   task automatic run_smoke();
     tclk_running = 1'b1;
 
-    expect_read(REG_ID, ID_VALUE);
+    check_identity();
     expect_read(REG_SCRATCH, 32'h0);
     expect_write(REG_SCRATCH, 32'h12345678, 4'b1111);
     expect_read(REG_SCRATCH, 32'h12345678);
@@ -1120,6 +1165,7 @@ module lze_tb;
     apb_wait_check = 1'b0;
     expect_read(REG_ID, ID_VALUE);
     apb_wait_check = 1'b1;
+    check_identity();
     expect_read(REG_SCRATCH, 32'h0);
     if (pclk_reset_checks == 0) begin
       error("no access was checked in the pclk domain reset");
@@ -1177,6 +1223,7 @@ module lze_tb;
       wait_drained();
     end
     check_counters();
+    report_fail_checks("BIST with faults");
   endtask
 
   task automatic run_bist_traffic();
@@ -1215,6 +1262,7 @@ module lze_tb;
     wait_drained();
     expect_read(REG_BIST_STATUS, 32'h0001_0000);
     check_counters();
+    report_fail_checks("BIST behind a held block");
   endtask
 
   task automatic run_apb_clk_reset();
@@ -1274,6 +1322,14 @@ module lze_tb;
         rst_n = 1'b1;
       end
     join
+
+    // ID and writes to it answer at once while the clk domain is in reset
+    apb_wait_check = 1'b1;
+    begin_clk_reset();
+    wait_cycles(8);
+    check_identity();
+    end_clk_reset();
+    apb_wait_check = 1'b0;
 
     // a clk-side read in the first cycle after the reset ends
     begin_clk_reset();

@@ -42,4 +42,4 @@ for target in none u_history0 u_history1 u_history2 u_history3 u_heads u_chain0 
     grep -q "^BIST NETLIST PASS" "$work/$target.log" || fail "fault $target (see $work/$target.log)"
     runs=$((runs + 1))
 done
-echo "bist netlist: PASS, $runs one-background runs (clean and a stuck bit in each of 12 macros) on $source"
+echo "bist netlist: PASS, $runs one-background runs (clean and a stuck bit in each of 12 macros), fail flags and their OR read back, on $source"

@@ -98,7 +98,9 @@ module bist_netlist_tb;
 
     $display("fault %0s: BIST_STATUS %h after %0d polls, fail flags %b, expected %b", target, read_data, polls,
              read_data[11:0], expected);
-    if (read_data[16] === 1'b1 && read_data[17] === 1'b0 && read_data[11:0] === expected) begin
+    // bit 18 is the OR of the flags from interface revision 1.2 on
+    if (read_data[16] === 1'b1 && read_data[17] === 1'b0 && read_data[11:0] === expected
+        && read_data[18] === |expected) begin
       $display("BIST NETLIST PASS");
     end else begin
       $display("BIST NETLIST FAIL");
