@@ -9,13 +9,15 @@ SHIFT_POWER_DB ?= $(BUILD)/final/lze.odb
 IR_LOAD_REPORT ?= build/signoff/lze/report.json
 IR_LOAD_GRID ?= $(BUILD)/pdn.odb
 SPARE_PLAN ?= $(BUILD)/spares.odb
+SPARE_USED ?=
+GDS_CHECKS ?=
 
 .PHONY: checks slvt-share hold-buffers spare-cells scan-shift four-state bist-netlist bist-database ir-load shift-power
 .PHONY: faults floorplan-faults netlist-faults ir-load-faults spare-faults
 
 checks:
 	@mkdir -p $(CHECK_WORK); status=0; \
-	for check in slvt-share hold-buffers spare-cells scan-shift four-state bist-netlist bist-database ir-load; do \
+	for check in slvt-share hold-buffers spare-cells scan-shift four-state bist-netlist bist-database ir-load $(GDS_CHECKS); do \
 		$(MAKE) --no-print-directory $$check > $(CHECK_WORK)/$$check.log 2>&1 || status=1; \
 		grep -E '^[a-z -]+: (PASS|FAIL)' $(CHECK_WORK)/$$check.log || { echo "$$check: FAIL, no verdict"; status=1; }; \
 	done; \
@@ -27,9 +29,10 @@ slvt-share:
 hold-buffers:
 	@scripts/checks/hold_buffers $(CHECK_CTS)
 
-# every planned spare cell where the spare stage put it, tied, unused and kept from repair
+# every planned spare cell where the spare stage put it and kept from repair, tied and unused
+# unless the metal fix's edits name it
 spare-cells:
-	@scripts/checks/spare_cells $(CHECK_PLACE) $(SPARE_PLAN)
+	@scripts/checks/spare_cells $(CHECK_PLACE) $(SPARE_PLAN) $(SPARE_USED)
 
 scan-shift:
 	@tests/netlist/scan_shift.sh $(CHECK_PLACE) $(CHECK_WORK)/scan
@@ -61,7 +64,7 @@ netlist-faults:
 	@tests/netlist/netlist_faults.sh $(CHECK_PLACE) $(CHECK_WORK)/netlist_faults
 
 spare-faults:
-	@scripts/checks/spare_faults $(CHECK_PLACE) $(SPARE_PLAN) $(CHECK_WORK)/spare_faults
+	@scripts/checks/spare_faults $(CHECK_PLACE) $(SPARE_PLAN) $(CHECK_WORK)/spare_faults $(SPARE_USED)
 
 ir-load-faults:
 	@scripts/checks/ir_load_faults $(IR_LOAD_REPORT) $(SHIFT_POWER_DB) $(CHECK_WORK)/ir_load_faults

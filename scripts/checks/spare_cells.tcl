@@ -56,6 +56,27 @@ if {$grid_groups != [dict get $spare_groups_planned grid] || $unit_groups != [di
     fail "the plan holds $grid_groups grid and $unit_groups unit groups, not [dict get $spare_groups_planned grid] and [dict get $spare_groups_planned unit]"
 }
 
+# spares that a metal fix uses: every spare_* instance that its edits name
+set listed {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set channel [open $::env(CHECK_USED)]
+    foreach line [split [read $channel] "\n"] {
+        set words [split [string trim [lindex [split $line #] 0]]]
+        if {[string match spare_* [lindex $words 0]]} {
+            dict set listed [lindex $words 0] 1
+        }
+    }
+    close $channel
+    if {[dict size $listed] == 0} {
+        fail "$::env(CHECK_USED) names no spare cell"
+    }
+    foreach name [dict keys $listed] {
+        if {![dict exists $planned $name]} {
+            fail "$name is listed as used but is not in the plan"
+        }
+    }
+}
+
 # the database under check
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
@@ -102,6 +123,35 @@ dict for {name entry} $planned {
     }
     regexp {^(spare_(?:[a-z]+[0-9]+_)?x[0-9]+_y[0-9]+)_([a-z0-9_]+)$} $name -> group kind
     set tie_net_name ${group}_low
+
+    # a used spare takes at least one input off its tie and drives logic
+    if {[dict exists $listed $name]} {
+        set inputs 0
+        set tied 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                incr inputs
+                if {$net ne "NULL" && [clean [$net getName]] eq $tie_net_name} {
+                    incr tied
+                }
+            } elseif {$net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+        }
+        if {$kind eq $spare_tie || $kind eq "flop"} {
+            fail "$name is listed as used, but the fix uses combinational spares only"
+        } elseif {$inputs > 0 && $tied == $inputs} {
+            fail "$name is listed as used but is still tied by $tie_net_name"
+        } elseif {$loads == 0} {
+            fail "$name is listed as used but drives nothing"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             continue
@@ -219,6 +269,6 @@ if {$farthest > $spare_pitch * $micron} {
 }
 
 set square [expr {double($micron) * $micron}]
-puts [format "groups %d grid %d unit %d cells %d spare_area %.1f cell_area %.1f farthest %.1f failures %d" \
-    [dict size $groups] $grid_groups $unit_groups [dict size $planned] [expr {$spare_area / $square}] \
+puts [format "groups %d grid %d unit %d cells %d used %d spare_area %.1f cell_area %.1f farthest %.1f failures %d" \
+    [dict size $groups] $grid_groups $unit_groups [dict size $planned] [dict size $listed] [expr {$spare_area / $square}] \
     [expr {$cell_area / $square}] [expr {$farthest / $micron}] $failures]

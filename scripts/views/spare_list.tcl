@@ -1,5 +1,6 @@
 # One line a spare cell, by group and then west to east: the group, the cell's kind and master,
-# its lower-left corner in um, its orientation and the group's tie net.
+# its lower-left corner in um, its orientation, the group's tie net and, for a cell that a fix has
+# taken, the net that it drives.
 proc write_spare_list {path} {
     set block [ord::get_db_block]
     set cells {}
@@ -9,14 +10,20 @@ proc write_spare_list {path} {
             continue
         }
         lassign [$inst getLocation] x y
+        set drives ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ne "tielo"} {
+                set drives [[$iterm getNet] getName]
+            }
+        }
         lappend cells [list $group $x $kind [[$inst getMaster] getName] [ord::dbu_to_microns $x] \
-            [ord::dbu_to_microns $y] [$inst getOrient]]
+            [ord::dbu_to_microns $y] [$inst getOrient] $drives]
     }
     set channel [open $path w]
-    puts $channel "group,kind,master,x_um,y_um,orient,tie_net"
+    puts $channel "group,kind,master,x_um,y_um,orient,tie_net,used_for"
     foreach cell [lsort -index 0 [lsort -integer -index 1 $cells]] {
-        lassign $cell group x kind master x_um y_um orient
-        puts $channel [join [list $group $kind $master $x_um $y_um $orient ${group}_low] ,]
+        lassign $cell group x kind master x_um y_um orient drives
+        puts $channel [join [list $group $kind $master $x_um $y_um $orient ${group}_low $drives] ,]
     }
     close $channel
     return [llength $cells]
