@@ -226,3 +226,35 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - A 28 um pitch with half a pitch of reach: 63 grid and 6 unit groups, 95.6 um2, and every row site within
        21.2 um of a group.
      - The spare cell check and the floorplan check on the final database of the release build
+   * - M1
+     - serious
+     - Interface revision 2 changes the RTL after freeze: ``ID`` reads 0x4C5A4502 and ``BIST_STATUS`` bit 18
+       reads the OR of the twelve fail flags, so that boot firmware checking 32 engines reads one bit an engine.
+       The base masks of release 1.1 are cut, so the change must be made in metal alone.
+     - Accepted. The RTL carries the change (``rtl/lze_apb.sv``, ``rtl/lze_apb_engine.sv``), and release 1.2
+       wires it from 28 spare cells of release 1.1's base layers, on M1 to M3 and V1 and V2.
+     - The bench's identity and fail-bit checks and three fault patches on the RTL and both netlists, sign-off's
+       ``equiv``, ``rtl`` and ``frozen`` checks, and the GDS layer check against release 1.1
+   * - M2
+     - serious
+     - A routed net that loses a pin keeps its wire to that pin, and rerouting it whole removes its old wires.
+       The tie nets of ``spare_apb0_x188_y6``, ``spare_apb1_x188_y6`` and ``spare_x246_y97`` run on M4, so a fix
+       from those groups would change M4 and V3.
+     - The metal fix stops on a net that loses a pin and has wires outside the declared layers, and the fix
+       takes groups whose tie nets lie on M1 to M3.
+     - ``flow/metal_fix.py`` on the rebuilt database of release 1.1
+   * - M3
+     - serious
+     - A net that only gains a pin, joined at a pin of a read multiplexer whose neighbour pin carries another
+       net's via, left end-of-line and short violations on M2 that the router could not clear, and two new
+       nets shared one M2 track through the channel of the macro column.
+     - A branch may name the pin at which it joins, and the flags of ``u_chain0`` and ``u_probs0`` are taken
+       at their repeaters west of the column, so that only one new net crosses it.
+     - The router's report of the metal fix, 0 violations
+   * - M4
+     - serious
+     - In the unused code of the APB state register, the synthesised logic of release 1.1 and the resynthesised
+       1.2 RTL choose different next states for ``apb_prdata[0]``, and sign-off's ``equiv`` compares every code.
+     - The fix gives bit 0 the resynthesised netlist's choice in that code (spare_x203_y13), proved equal over
+       every input and register value of the bit's cone before routing.
+     - Sign-off's ``equiv`` and ``rtl`` checks

@@ -93,6 +93,18 @@ the chip's ECO flow. A fix lifts the inputs that it needs off the tie net. A spa
 nearest leaf net of its domain's tree (``clkbuf_leaf_*``), its reset through spare gates in front of ``D``, and
 stays off the scan chains unless the fix splices it into one.
 
+Metal fix of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 carries interface revision 2 in metal and vias alone on release 1.1's layout. Every cell, place and
+fill of release 1.1 is kept, so the base masks of the 32 instances stay as they are. Only M1, V1, M2, V2 and M3
+change: M2 and M3 carry the new wires, V2 joins them, and M1 and V1 are the vias onto the cells' M1 pins. M4 to
+M9, V3 to V8 and every base layer are those of release 1.1. The fix takes 28 cells of six groups
+(``spare_x180_y13``, ``spare_x203_y13``, ``spare_x203_y98``, ``spare_x203_y69``, ``spare_x246_y69`` and
+``spare_x263_y69``), so 800 spare cells remain, among them every flop, XOR2 and buffer and every cell of the
+other 63 groups. ``views/lze_spares.csv`` names the net that each used cell drives in its
+column ``used_for``, empty for a free cell.
+
 Outline and pins
 ----------------
 
@@ -505,7 +517,9 @@ needs no test port. The registers are given in Peppermint-LZE interface, section
    blocks. The run then takes 184,362 ``clk`` cycles on all nine backgrounds, or 20,490 with one, with the engine
    already idle.
 3. Poll ``BIST_STATUS`` (0x00C) until bit 16 (``done``) is set. Bits 11:0 are then the fail flags of the macros,
-   in the order of Peppermint-LZE interface, section Memory instances, and bit 17 (``running``) is low.
+   in the order of Peppermint-LZE interface, section Memory instances, and bit 17 (``running``) is low. From
+   release 1.2 on, bit 18 (``fail``) is the OR of bits 11:0, so boot firmware can read that bit alone, and
+   ``ID`` reads 0x4C5A4502 (interface revision 2). Releases 1.0 and 1.1 read 0x4C5A4501 and bit 18 as 0.
 4. The head table is cleared for 256 cycles after the run, and ``s_axis_tready`` rises after that clear.
 
 A start written while a run is pending or in progress is ignored, and a ``clk`` domain reset abandons the run.

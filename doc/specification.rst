@@ -622,6 +622,9 @@ finish their compares before the background changes. A full run therefore takes 
 800 MHz) and a one-background run about 20,500 cycles (26 us). The exact lengths are given in Peppermint-LZE
 interface, section Fields. Each macro has a fail flag that is set
 by any read that differs from the expected word. The flags are cleared when the March elements begin.
+From interface revision 2 (release 1.2) on, ``BIST_STATUS`` also reads their OR as bit 18, ``fail``, so that the
+chip's boot firmware, which checks the BIST result of all 32 engines, reads one bit an engine instead of
+decoding twelve flags.
 
 BIST is started and read through APB (Peppermint-LZE interface, section APB registers). An accepted start raises
 ``block_hold``, waits until ``front_idle`` and ``back_idle`` are both high, runs, pulses ``heads_clear`` and then
@@ -1023,9 +1026,74 @@ unless each tie net reaches only its group. Each grid group must lie within 14 u
 row site within one pitch of a group. ``make faults`` runs it on copies of the database with a spare cell used,
 removed and moved, and fails unless it fails each copy on that cell.
 
+With the edits of a metal fix (``eco/metal_fix.edits``), the check takes the spare cells that they name as used.
+A used spare must keep its place, status and dont_touch, have at least one input off its tie net and drive a net
+with a load, and must not be a flop or a tie cell. Every other spare is held to the rules above, so a spare that
+is used but not named fails, and so does a named spare that is still tied. ``make faults`` also runs the check
+with a list that leaves out one of the fix's spares and with one that adds a tied spare.
+
 Sign-off's ``structure`` check has no finding for the spare cells, because their outputs have no nets, and
 ``equiv`` and ``rtl`` prove the final netlist equal with them in. An ``[[allow]]`` entry naming them would match
 no finding, which fails the check's own ``listed`` item, so they are not listed there.
+
+Metal fix of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 carries interface revision 2 (``ID`` 0x4C5A4502 and ``BIST_STATUS`` bit 18, ``fail``) in metal and
+vias alone on the final database of release 1.1. That database is rebuilt from the release commit (98cc55b)
+by its own flow, and its final DEF must equal the release build's byte for byte. The metal fix stage
+(``flow/metal_fix.py``) then applies ``eco/metal_fix.edits``, one line an edit naming a cell, its pin and the net
+that the pin moves to. No cell is added, removed, moved or resized, and no filler changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_x180_y13``
+     - 7
+     - ``ID`` bits 0 and 1: a read of index 0 clears bit 0 and sets bit 1 of the ``apb_prdata`` next state
+   * - ``spare_x203_y13``
+     - 5
+     - ``ID`` bit 0 in the unused code of the APB state register (below)
+   * - ``spare_x203_y98``
+     - 3
+     - OR of the fail flags of ``u_history0`` to ``u_history3``
+   * - ``spare_x203_y69``
+     - 5
+     - OR of the fail flags of ``u_heads``, ``u_chain0``, ``u_chain1`` and ``u_probs0``, and of the history
+       banks' OR, west of the macro column
+   * - ``spare_x246_y69``
+     - 4
+     - OR of the fail flags of ``u_literal0``, ``u_literal1``, ``u_probs1`` and ``u_output_fifo``, and the
+       request index inverted east of the macro column
+   * - ``spare_x263_y69``
+     - 4
+     - Bit 18 of the response's next state when a ``BIST_STATUS`` read is served
+
+The twelve flags are taken from their registers' inverted outputs, so the first stage is NAND2. The flags of
+``u_chain0`` and ``u_probs0`` are taken at their repeaters west of the macro column, and the branch of
+``u_probs1``'s flag starts at its register's output (a ``branch`` line of the edits), since the router found no
+clean access beside the read multiplexer's pins there. An OAI21 with both A inputs on one net serves as a
+NAND2, and an AOI21 whose B input stays on the tie net as another. The edits take 28 of the 828 spare cells, all
+combinational, so no register joins a scan chain.
+
+The APB state register has an unused code, in which the synthesised logic of release 1.1 and that of the 1.2
+RTL make different choices. Sign-off's ``equiv`` check compares next states in every code, so the fix gives
+bit 0 the 1.2 synthesis's value there too: in that code an ``ID`` read takes the response bit when the
+acknowledge is high and holds otherwise, as the resynthesised netlist does. The code is not reached from reset,
+and the RTL check compares the fix with the RTL.
+
+A net that loses a pin is routed again whole, and its old wires must lie on the declared layers. A net that only
+gains pins keeps its wires, and a branch joins the new pins to its nearest existing pin. Every other net is held
+as fixed wiring while the router runs, so that it can neither move nor reroute it. The router runs on M2 and M3
+alone, and the masks that change are M1, V1, M2, V2 and M3: M2 and M3 for the new wires, V2 between them, and M1
+and V1 for the vias onto the cells' M1 pins. Sign-off's ``frozen`` check keeps the ports, the clock tree, the
+base layers, the pins, the pin order and the outline, and the wires, vias and fill of every layer from V3 up,
+which its ``layers`` key names, since the check holds what it names. The
+project's GDS check (``scripts/checks/gds_layers``) compares the GDS of the fix with release 1.1's, layer by layer.
 
 Sizes and margins
 -----------------

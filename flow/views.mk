@@ -18,14 +18,17 @@ INPUTS_views = $(VIEWS_INPUTS)
 
 views: $(VIEWS)/lze.lef
 
-$(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib): $(VIEWS)/lze_%.lib: $(BUILD)/views.inputs $(BUILD)/post_route.odb
+# The release takes its views from the metal fix, and a full flow run from VIEW_SOURCE=$(BUILD)/post_route.odb.
+VIEW_SOURCE ?= $(BUILD)/metal_fix.odb
+
+$(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib): $(VIEWS)/lze_%.lib: $(BUILD)/views.inputs $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(VIEW_OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; false)
 
 $(VIEW_MODES:%=$(VIEWS)/lze_%.sdc): $(VIEWS)/lze_%.sdc: $(BUILD)/views.inputs $(VIEWS)/lze_slow.lib
 	VIEW_MODE=$* $(VIEW_OPENROAD) scripts/views/mode_sdc.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; false)
 
-$(VIEWS)/lze.lef: $(BUILD)/views.inputs $(BUILD)/post_route.odb $(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib) $(VIEW_MODES:%=$(VIEWS)/lze_%.sdc)
+$(VIEWS)/lze.lef: $(BUILD)/views.inputs $(VIEW_SOURCE) $(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib) $(VIEW_MODES:%=$(VIEWS)/lze_%.sdc)
 	cp $(BUILD)/final/lze.gds $(VIEWS)/lze.gds
 	$(VIEW_OPENROAD) scripts/views/abstract.tcl > $(BUILD)/views_abstract.log 2>&1 || (tail -20 $(BUILD)/views_abstract.log; false)
 	@grep -E '^(pin order|spare list)' $(BUILD)/views_abstract.log

@@ -1,0 +1,363 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+base_db = os.environ["METAL_FIX_BASE"]
+edits_path = os.environ["METAL_FIX_EDITS"]
+out_dir = os.environ["METAL_FIX_OUT"]
+layers = os.environ.get("METAL_FIX_LAYERS", "M2 M3").split()
+threads = int(os.environ.get("METAL_FIX_THREADS", "8"))
+iterations = int(os.environ.get("METAL_FIX_ITERATIONS", "24"))
+work = os.path.join(out_dir, "metal_fix")
+os.makedirs(work, exist_ok=True)
+os.makedirs(os.path.join(out_dir, "final"), exist_ok=True)
+
+
+def fail(message):
+    print("metal fix: FAIL, " + message)
+    sys.exit(1)
+
+
+# A database file brings its own views, and a DEF needs the LEFs first. Each session's Tech
+# object must outlive it, or its database goes with it.
+sessions = []
+
+
+def new_design(views=True):
+    tech = Tech()
+    design = Design(tech)
+    sessions.append(tech)
+    design.evalTclString("source {%s}" % os.path.join(root, "flow", "common.tcl"))
+    if views:
+        design.evalTclString("read_physical_views")
+    design.evalTclString("set_thread_count %d" % threads)
+    return design
+
+
+def signal(net):
+    return net.getSigType() not in ("POWER", "GROUND")
+
+
+def wire_layers(net):
+    found = set()
+    wire = net.getWire()
+    if wire is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                for via_box in via.getBoxes():
+                    found.add(via_box.getTechLayer().getName())
+            else:
+                found.add(box.getTechLayer().getName())
+    return found
+
+
+# edits
+# One line an edit: instance, pin and the net that the pin moves to. A net named eco_* that does
+# not exist yet is made. A spare cell's input must still be on its group's tie net, and its
+# output on no net, so that a spare is never taken twice. A line 'branch NET INSTANCE PIN' names
+# the existing pin at which the new pins of NET join it, in place of the nearest one.
+edits = []
+anchors = {}
+with open(edits_path) as stream:
+    for number, line in enumerate(stream, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "branch" and len(words) == 4:
+            anchors[words[1]] = (words[2], words[3])
+        elif len(words) == 3:
+            edits.append((number, *words))
+        else:
+            fail("%s line %d: expected 'instance pin net' or 'branch net instance pin', read %r"
+                 % (edits_path, number, line.strip()))
+if not edits:
+    fail("no edits in " + edits_path)
+
+design = new_design(views=False)
+design.readDb(base_db)
+block = design.getBlock()
+untouchable_insts = [inst.getName() for inst in block.getInsts() if inst.isDoNotTouch()]
+untouchable_nets = [net.getName() for net in block.getNets() if net.isDoNotTouch()]
+lost = set()
+gained = set()
+made = set()
+used_spares = set()
+for number, inst_name, pin_name, net_name in edits:
+    inst = block.findInst(inst_name)
+    if inst is None:
+        fail("line %d: no instance %s" % (number, inst_name))
+    iterm = inst.findITerm(pin_name)
+    if iterm is None:
+        fail("line %d: %s has no pin %s" % (number, inst_name, pin_name))
+    old = iterm.getNet()
+    if inst_name.startswith("spare_"):
+        group = inst_name.rsplit("_", 2)[0] if re.search(r"_(inv|nand2|nor2)_[01]$", inst_name) else inst_name.rsplit("_", 1)[0]
+        tie = group + "_low"
+        if iterm.isOutputSignal():
+            if old is not None and old.getName() not in made:
+                fail("line %d: %s/%s already drives %s" % (number, inst_name, pin_name, old.getName()))
+        elif old is None or old.getName() != tie:
+            fail("line %d: %s/%s is on %s, not on its tie net %s" % (number, inst_name, pin_name,
+                                                                  old.getName() if old else "no net", tie))
+        used_spares.add(inst_name)
+    net = block.findNet(net_name)
+    if net is None:
+        if not net_name.startswith("eco_"):
+            fail("line %d: no net %s" % (number, net_name))
+        net = odb.dbNet.create(block, net_name)
+        made.add(net_name)
+    inst.setDoNotTouch(False)
+    net.setDoNotTouch(False)
+    if old is not None:
+        if old.getName() == net_name:
+            fail("line %d: %s/%s is already on %s" % (number, inst_name, pin_name, net_name))
+        old.setDoNotTouch(False)
+        iterm.disconnect()
+        lost.add(old.getName())
+    iterm.connect(net)
+    gained.add(net_name)
+
+# every new net has one driver and a load, and every used spare drives something
+for name in made:
+    net = block.findNet(name)
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or len(net.getITerms()) < 2:
+        fail("net %s has %d drivers and %d pins" % (name, len(drivers), len(net.getITerms())))
+for name in used_spares:
+    inst = block.findInst(name)
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and (iterm.getNet() is None or len(iterm.getNet().getITerms()) < 2):
+            fail("used spare %s drives nothing" % name)
+
+for name in anchors:
+    if name not in gained or name in lost or name in made:
+        fail("a branch is named for %s, which only gains pins in no edit" % name)
+
+# Nets that lost a pin are routed again whole, since their wires still reach the pin that left.
+# Their old wires must lie on the declared layers, whose masks are the only ones to change.
+rerouted = sorted((lost | made) - {""})
+branched = sorted(gained - lost - made)
+allowed = set(layers) | {"M1"} | {"V%d" % (int(name[1:]) - 1) for name in layers}
+for name in rerouted:
+    net = block.findNet(name)
+    extra = wire_layers(net) - allowed
+    if extra:
+        fail("net %s loses a pin, and its old wires lie on %s outside the declared layers" % (name, " ".join(sorted(extra))))
+print("edits: %d, spares used: %d, nets made: %d, routed again: %d, with a branch: %d" % (
+    len(edits), len(used_spares), len(made), len(rerouted), len(branched)))
+patched_def = os.path.join(work, "patched.def")
+design.writeDef(patched_def)
+with open(os.path.join(work, "used_spares.txt"), "w") as stream:
+    stream.write("\n".join(sorted(used_spares)) + "\n")
+
+# scratch session
+# Every other net is held as special wiring, so that the router can neither move nor reroute it.
+# A net that only gains pins keeps its wires: a temporary net joins the new pins to the nearest
+# pin that the net already has, and its wires are added to the net's own afterwards.
+scratch = new_design()
+scratch.readDef(patched_def)
+scratch_block = scratch.getBlock()
+
+
+# The shapes of a net that lie over the pin that its branch joins are left out of the held wiring,
+# so that the branch can reach that pin where the net's own via stands. Both are one net after the
+# splice.
+def overlaps(box, areas):
+    return any(box.xMin() < area.xMax() and area.xMin() < box.xMax() and box.yMin() < area.yMax()
+               and area.yMin() < box.yMax() for area in areas)
+
+
+def hold(net, free_areas=()):
+    wire = net.getWire()
+    if wire is not None:
+        swire = odb.dbSWire.create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                if free_areas and overlaps(box.getBox(), free_areas):
+                    continue
+                if box.isVia():
+                    x, y = box.getViaXY()
+                    if box.getTechVia() is not None:
+                        odb.dbSBox.create(swire, box.getTechVia(), x, y, "NONE")
+                    else:
+                        odb.dbSBox.create(swire, box.getVia(), x, y, "NONE")
+                else:
+                    odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        odb.dbWire.destroy(wire)
+    net.setSpecial()
+
+
+def centre(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+new_pins = {}
+for number, inst_name, pin_name, net_name in edits:
+    new_pins.setdefault(net_name, []).append((inst_name, pin_name))
+branches = {}
+for index, name in enumerate(branched):
+    net = scratch_block.findNet(name)
+    moving = [scratch_block.findInst(inst).findITerm(pin) for inst, pin in new_pins[name]]
+    moving_ids = {iterm.getId() for iterm in moving}
+    staying = [iterm for iterm in net.getITerms() if iterm.getId() not in moving_ids]
+    if not staying:
+        fail("net %s has no pin of its own to join" % name)
+    x = sum(centre(iterm)[0] for iterm in moving) // len(moving)
+    y = sum(centre(iterm)[1] for iterm in moving) // len(moving)
+    anchor = min(staying, key=lambda iterm: abs(centre(iterm)[0] - x) + abs(centre(iterm)[1] - y))
+    if name in anchors:
+        inst = scratch_block.findInst(anchors[name][0])
+        anchor = inst.findITerm(anchors[name][1]) if inst is not None else None
+        if anchor is None or anchor.getId() not in {iterm.getId() for iterm in staying}:
+            fail("the branch of %s cannot join at %s/%s" % (name, *anchors[name]))
+    temporary = odb.dbNet.create(scratch_block, "eco_branch_%d" % index)
+    for iterm in moving + [anchor]:
+        iterm.disconnect()
+        iterm.connect(temporary)
+    branches[temporary.getName()] = name
+    hold(net, [anchor.getBBox()])
+    print("branch of %s: %d pins joined at %s/%s" % (name, len(moving), anchor.getInst().getName(),
+                                                   anchor.getMTerm().getName()))
+held = 0
+for net in scratch_block.getNets():
+    name = net.getName()
+    if not signal(net) or net.isSpecial() or name in rerouted or name in branches or name in branched:
+        continue
+    hold(net)
+    held += 1
+for name in rerouted:
+    wire = scratch_block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+print("held nets: %d" % held)
+
+# routing on the declared layers
+span = "%s-%s" % (layers[0], layers[-1])
+scratch.evalTclString("set_routing_layers -signal %s" % span)
+scratch.evalTclString("global_route -verbose")
+drc_report = os.path.join(work, "drc.rpt")
+log = scratch.evalTclString(
+    "tee -variable router_log {detailed_route -output_drc %s -droute_end_iter %d -verbose 1}; set router_log"
+    % (drc_report, iterations))
+counts = re.findall(r"Number of violations = ([0-9]+)", log or "")
+if not counts:
+    fail("no violation count in the router's messages")
+print("router violations: %s" % counts[-1])
+if int(counts[-1]) != 0:
+    fail("the router left %s violations (see %s)" % (counts[-1], drc_report))
+for name in rerouted + list(branches):
+    net = scratch_block.findNet(name)
+    if len(net.getITerms()) > 1 and net.getWire() is None:
+        fail("net %s has no wire after routing" % name)
+routed_def = os.path.join(work, "routed.def")
+scratch.writeDef(routed_def)
+
+
+# splice
+# The routed nets replace their entries in the patched DEF, and each temporary net's wires are
+# added to the net that it joins.
+def net_entries(path):
+    with open(path) as stream:
+        text = stream.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    body = text[text.index("\n", start + 1) + 1:end + 1]
+    entries = {}
+    order = []
+    for chunk in re.split(r"(?m)^(?=    - )", body):
+        if not chunk.strip():
+            continue
+        name = chunk.split()[1]
+        entries[name] = chunk
+        order.append(name)
+    return text, start, end, entries, order
+
+
+def routing(entry):
+    match = re.search(r"\+ ROUTED (.*?)\s*;\s*$", entry, re.S)
+    return match.group(1) if match else None
+
+
+text, start, end, entries, order = net_entries(patched_def)
+_, _, _, routed_entries, _ = net_entries(routed_def)
+for name in rerouted:
+    entries[name] = routed_entries[name]
+for temporary, name in branches.items():
+    wires = routing(routed_entries[temporary])
+    entry = entries[name]
+    if routing(entry) is None:
+        fail("net %s had no wires to join" % name)
+    entries[name] = re.sub(r"\s*;\s*$", "\n      NEW " + wires + " ;\n", entry)
+header = text[:text.index("\n", start + 1) + 1]
+final_def = os.path.join(work, "final.def")
+with open(final_def, "w") as stream:
+    stream.write(header + "".join(entries[name] for name in order) + text[end + 1:])
+
+# vias that the router made
+with open(routed_def) as stream:
+    routed_text = stream.read()
+for via in re.findall(r"(?m)^    - (\S+)", routed_text[routed_text.find("\nVIAS "):routed_text.find("\nEND VIAS")]
+                      if "\nVIAS " in routed_text else ""):
+    if ("- %s " % via) not in text:
+        fail("the router made via %s, which the patched DEF lacks" % via)
+
+# final database
+# DEF does not carry dont_touch, so the final database takes it from release 1.1's
+final = new_design()
+final.readDef(final_def)
+final_block = final.getBlock()
+for name in untouchable_insts:
+    final_block.findInst(name).setDoNotTouch(True)
+for name in untouchable_nets:
+    final_block.findNet(name).setDoNotTouch(True)
+print("dont_touch kept on %d cells and %d nets" % (len(untouchable_insts), len(untouchable_nets)))
+final.writeDb(os.path.join(out_dir, "final", "lze.odb"))
+final.writeDef(os.path.join(out_dir, "final", "lze.def"))
+
+# what changed
+_, _, _, after, _ = net_entries(os.path.join(out_dir, "final", "lze.def"))
+_, _, _, before, _ = net_entries(patched_def)
+changed = sorted(name for name in after if before.get(name) != after[name])
+unexpected = sorted(set(changed) - set(rerouted) - set(branched))
+if unexpected:
+    fail("%d nets changed that the edits did not touch: %s" % (len(unexpected), " ".join(unexpected[:10])))
+# layers of the new wires alone, vias resolved to their cut and metal layers
+tech = final_block.getDb().getTech()
+used = set()
+for name in rerouted + list(branches):
+    wiring = routing(routed_entries[name]) or ""
+    for word in re.findall(r"(?:^|NEW\s+)(\S+)", wiring) + re.findall(r"\)\s+([A-Za-z]\w*)", wiring):
+        if tech.findLayer(word) is not None:
+            used.add(word)
+        elif tech.findVia(word) is not None:
+            used.update(box.getTechLayer().getName() for box in tech.findVia(word).getBoxes())
+        elif word not in ("NEW", "RECT", "VIRTUAL", "MASK"):
+            fail("unknown layer or via %s in the new wires of %s" % (word, name))
+outside = used - allowed
+if outside:
+    fail("the new wires use %s, outside the declared layers" % " ".join(sorted(outside)))
+with open(os.path.join(work, "changed_nets.txt"), "w") as stream:
+    for name in changed:
+        stream.write("%s %s\n" % ("branch" if name in branched else "routed", name))
+print("nets with new wires: %d (%d routed again, %d with a branch)" % (
+    len(changed), len(set(changed) & set(rerouted)), len(set(changed) & set(branched))))
+print("layers of the new wires: " + " ".join(sorted(used, key=lambda name: (name[1:], name[0]))))
+print("metal fix: PASS, %d edits on %d spare cells" % (len(edits), len(used_spares)))
