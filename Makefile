@@ -136,9 +136,9 @@ include flow/gds_checks.mk
 .PHONY: signoff
 
 signoff: $(BUILD)/metal_fix.odb $(BUILD)/synth/lze.v
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -j 3 views
 	@status=0; \
-	$(MAKE) --no-print-directory metal-fix-timing || status=1; \
+	$(MAKE) --no-print-directory -j 5 metal-fix-timing || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
 	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
