@@ -271,24 +271,17 @@ routed_def = os.path.join(work, "routed.def")
 scratch.writeDef(routed_def)
 
 
-# splice
-# The routed nets replace their entries in the patched DEF, and each temporary net's wires are
-# added to the net that it joins.
+# DEF entries of nets
 def net_entries(path):
     with open(path) as stream:
         text = stream.read()
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
-    body = text[text.index("\n", start + 1) + 1:end + 1]
     entries = {}
-    order = []
-    for chunk in re.split(r"(?m)^(?=    - )", body):
-        if not chunk.strip():
-            continue
-        name = chunk.split()[1]
-        entries[name] = chunk
-        order.append(name)
-    return text, start, end, entries, order
+    for chunk in re.split(r"(?m)^(?=    - )", text[text.index("\n", start + 1) + 1:end + 1]):
+        if chunk.strip():
+            entries[chunk.split()[1]] = chunk
+    return entries
 
 
 def routing(entry):
@@ -296,51 +289,94 @@ def routing(entry):
     return match.group(1) if match else None
 
 
-text, start, end, entries, order = net_entries(patched_def)
-_, _, _, routed_entries, _ = net_entries(routed_def)
+# splice
+# The routed wires go into the first session's database, which holds release 1.1's database with
+# the edits, so that every other object keeps its order and content. A rerouted net gets a new
+# wire, and a temporary net's wire is appended to the wire of the net that it joins.
+tech = block.getDb().getTech()
+
+
+# The decoder gives no patch rectangles to Python, so they are read in order from the net's entry in
+# the scratch session's DEF.
+def copy_wire(source, target_net, append, entry):
+    patches = [tuple(int(value) for value in match) for match in
+               re.findall(r"RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)", entry)]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    if append:
+        encoder.append(target_net.getWire())
+    else:
+        if target_net.getWire() is not None:
+            odb.dbWire.destroy(target_net.getWire())
+        encoder.begin(odb.dbWire.create(target_net))
+    junctions = {}
+    layer = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = tech.findLayer(decoder.getLayer().getName())
+            if opcode == odb.dbWireDecoder.PATH:
+                encoder.newPath(layer, decoder.getWireType())
+            elif opcode == odb.dbWireDecoder.JUNCTION:
+                encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+            else:
+                fail("net %s: a short or virtual path in the router's wire" % target_net.getName())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = tech.findVia(decoder.getTechVia().getName())
+            if via is None:
+                fail("net %s: no via %s" % (target_net.getName(), decoder.getTechVia().getName()))
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            if not patches:
+                fail("net %s: more patches in the wire than in its DEF entry" % target_net.getName())
+            encoder.addRect(*patches.pop(0))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        else:
+            fail("net %s: wire opcode %d is not copied" % (target_net.getName(), opcode))
+        opcode = decoder.next()
+    encoder.end()
+    if patches:
+        fail("net %s: %d patches of its DEF entry not in its wire" % (target_net.getName(), len(patches)))
+
+
+routed_entries = net_entries(routed_def)
 for name in rerouted:
-    entries[name] = routed_entries[name]
+    copy_wire(scratch_block.findNet(name).getWire(), block.findNet(name), False, routed_entries[name])
 for temporary, name in branches.items():
-    wires = routing(routed_entries[temporary])
-    entry = entries[name]
-    if routing(entry) is None:
+    if block.findNet(name).getWire() is None:
         fail("net %s had no wires to join" % name)
-    entries[name] = re.sub(r"\s*;\s*$", "\n      NEW " + wires + " ;\n", entry)
-header = text[:text.index("\n", start + 1) + 1]
-final_def = os.path.join(work, "final.def")
-with open(final_def, "w") as stream:
-    stream.write(header + "".join(entries[name] for name in order) + text[end + 1:])
-
-# vias that the router made
-with open(routed_def) as stream:
-    routed_text = stream.read()
-for via in re.findall(r"(?m)^    - (\S+)", routed_text[routed_text.find("\nVIAS "):routed_text.find("\nEND VIAS")]
-                      if "\nVIAS " in routed_text else ""):
-    if ("- %s " % via) not in text:
-        fail("the router made via %s, which the patched DEF lacks" % via)
-
-# final database
-# DEF does not carry dont_touch, so the final database takes it from release 1.1's
-final = new_design()
-final.readDef(final_def)
-final_block = final.getBlock()
+    copy_wire(scratch_block.findNet(temporary).getWire(), block.findNet(name), True, routed_entries[temporary])
 for name in untouchable_insts:
-    final_block.findInst(name).setDoNotTouch(True)
+    block.findInst(name).setDoNotTouch(True)
 for name in untouchable_nets:
-    final_block.findNet(name).setDoNotTouch(True)
+    block.findNet(name).setDoNotTouch(True)
 print("dont_touch kept on %d cells and %d nets" % (len(untouchable_insts), len(untouchable_nets)))
-final.writeDb(os.path.join(out_dir, "final", "lze.odb"))
-final.writeDef(os.path.join(out_dir, "final", "lze.def"))
+design.writeDb(os.path.join(out_dir, "final", "lze.odb"))
+design.writeDef(os.path.join(out_dir, "final", "lze.def"))
 
-# what changed
-_, _, _, after, _ = net_entries(os.path.join(out_dir, "final", "lze.def"))
-_, _, _, before, _ = net_entries(patched_def)
+after = net_entries(os.path.join(out_dir, "final", "lze.def"))
+before = net_entries(patched_def)
 changed = sorted(name for name in after if before.get(name) != after[name])
 unexpected = sorted(set(changed) - set(rerouted) - set(branched))
 if unexpected:
     fail("%d nets changed that the edits did not touch: %s" % (len(unexpected), " ".join(unexpected[:10])))
+missing = sorted((set(rerouted) | set(branched)) - set(changed))
+if missing:
+    fail("%d touched nets got no new wire: %s" % (len(missing), " ".join(missing[:10])))
+
 # layers of the new wires alone, vias resolved to their cut and metal layers
-tech = final_block.getDb().getTech()
 used = set()
 for name in rerouted + list(branches):
     wiring = routing(routed_entries[name]) or ""
