@@ -248,9 +248,17 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - A net that only gains a pin, joined at a pin of a read multiplexer whose neighbour pin carries another
        net's via, left end-of-line and short violations on M2 that the router could not clear, and two new
        nets shared one M2 track through the channel of the macro column.
-     - A branch may name the pin at which it joins, and the flags of ``u_chain0`` and ``u_probs0`` are taken
-       at their repeaters west of the column, so that only one new net crosses it.
-     - The router's report of the metal fix, 0 violations
+     - A branch may name the pin at which it joins, the flags join at their registers' outputs, and the flags
+       of ``u_chain0`` and ``u_probs0`` are taken at their repeaters west of the column, so that only one new
+       net crosses it. Letting a branch use the net's own via on the pin instead shorted two pairs of new
+       wires (sign-off's LVS), because other branches could then route over that via.
+     - The router's report of the metal fix, 0 violations, and sign-off's ``lvs``
+   * - M5
+     - serious
+     - A branch meets its net only through the cell's M1 pin, and sign-off's extraction found the wire of
+       ``net2668`` (serve) in two parts.
+     - The metal fix joins the branch's via to the net's on the pin with an M1 segment.
+     - Sign-off's ``parasitics``
    * - M4
      - serious
      - In the unused code of the APB state register, the synthesised logic of release 1.1 and the resynthesised

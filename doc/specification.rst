@@ -1074,9 +1074,8 @@ that the pin moves to. No cell is added, removed, moved or resized, and no fille
      - Bit 18 of the response's next state when a ``BIST_STATUS`` read is served
 
 The twelve flags are taken from their registers' inverted outputs, so the first stage is NAND2. The flags of
-``u_chain0`` and ``u_probs0`` are taken at their repeaters west of the macro column, and the branch of
-``u_probs1``'s flag starts at its register's output (a ``branch`` line of the edits), since the router found no
-clean access beside the read multiplexer's pins there. An OAI21 with both A inputs on one net serves as a
+``u_chain0`` and ``u_probs0`` are taken at their repeaters west of the macro column, so that only one new net
+crosses it, and the others at their registers' outputs (``branch`` lines of the edits). An OAI21 with both A inputs on one net serves as a
 NAND2, and an AOI21 whose B input stays on the tie net as another. The edits take 28 of the 828 spare cells, all
 combinational, so no register joins a scan chain.
 
@@ -1087,7 +1086,9 @@ acknowledge is high and holds otherwise, as the resynthesised netlist does. The 
 and the RTL check compares the fix with the RTL.
 
 A net that loses a pin is routed again whole, and its old wires must lie on the declared layers. A net that only
-gains pins keeps its wires, and a branch joins the new pins to its nearest existing pin. Every other net is held
+gains pins keeps its wires, and a branch joins the new pins to an existing pin of the net, the nearest one unless
+a ``branch`` line names another. The branch reaches that pin beside the net's own via, and an M1 segment along
+the pin joins the two, since extraction does not connect wires through a cell's pin. Every other net is held
 as fixed wiring while the router runs, so that it can neither move nor reroute it. The router runs on M2 and M3
 alone, and the masks that change are M1, V1, M2, V2 and M3: M2 and M3 for the new wires, V2 between them, and M1
 and V1 for the vias onto the cells' M1 pins. Sign-off's ``frozen`` check keeps the ports, the clock tree, the

@@ -1,6 +1,7 @@
 # Interface revision 1.2 in metal on release 1.1's database: instance, pin, and the net that the
-# pin moves to. Nets named eco_* are new. The existing nets tapped here and their functions are
-# listed in the release record of 1.2.
+# pin moves to. Nets named eco_* are new. A line 'branch NET INSTANCE PIN' names the pin at which
+# the new pins of an existing net join it. The tapped nets and their functions are listed in the
+# release record of 1.2.
 
 # ID reads 0x4C5A4502
 # _26419_ is ~(local read accepted), _26448_ is ~(address index 0), _26442_ is (idle and out of
@@ -33,6 +34,7 @@ spare_x203_y13_nand2_0  Y   eco_id_unused_data_n
 spare_x203_y13_nor2_0   A   _07995_
 spare_x203_y13_nor2_0   B   _07994_
 spare_x203_y13_nor2_0   Y   eco_id_unused_state
+branch _07994_ _64753_ A
 spare_x203_y13_nand2_1  A   eco_id_read
 spare_x203_y13_nand2_1  B   eco_id_unused_state
 spare_x203_y13_nand2_1  Y   eco_id_unused_read_n
@@ -49,6 +51,7 @@ spare_x180_y13_nor2_1   A   eco_prdata0_n
 spare_x180_y13_nor2_1   B   _08137_
 spare_x180_y13_nor2_1   Y   eco_prdata0
 u_apb.apb_prdata\[0\]$_SDFF_PN0_  D  eco_prdata0
+branch _04581_ u_apb.apb_prdata\[0\]$_SDFF_PN0_ QN
 
 # BIST_STATUS bit 18 from the inverted fail flags of the macros
 # four flags of the history banks
@@ -61,6 +64,10 @@ spare_x203_y98_nand2_1  Y   eco_fail_history23
 spare_x203_y98_nor2_0   A   eco_fail_history01
 spare_x203_y98_nor2_0   B   eco_fail_history23
 spare_x203_y98_nor2_0   Y   eco_fail_history_n
+branch _00835_ u_history0.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01597_ u_history1.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01479_ u_history2.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01403_ u_history3.u_bist.bist_fail$_SDFFE_PP0P_ QN
 
 # four flags of the head table, the chain tables and the first probability store, whose
 # repeaters stand west of the macro column; the AOI21 with B left on the tie net is a NAND2, since
@@ -80,6 +87,8 @@ spare_x203_y69_oai21    B   eco_fail_tables_n
 spare_x203_y69_oai21    Y   eco_fail_west
 spare_x203_y69_inv_0    A   eco_fail_west
 spare_x203_y69_inv_0    Y   eco_fail_west_n
+branch _00872_ u_heads.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01767_ u_chain1.u_bist.bist_fail$_SDFFE_PP0P_ QN
 
 # four flags east of the macro column
 spare_x246_y69_nand2_0  A   _00584_
@@ -91,7 +100,10 @@ spare_x246_y69_nand2_1  Y   eco_fail_probs1_output
 spare_x246_y69_nor2_0   A   eco_fail_literals
 spare_x246_y69_nor2_0   B   eco_fail_probs1_output
 spare_x246_y69_nor2_0   Y   eco_fail_east_n
+branch _00584_ u_literal0.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01466_ u_literal1.u_bist.bist_fail$_SDFFE_PP0P_ QN
 branch _01693_ u_probs1.u_bist.bist_fail$_SDFFE_PP0P_ QN
+branch _01652_ u_output_fifo.u_bist.bist_fail$_SDFFE_PP0P_ QN
 
 # the bit, taken when a BIST_STATUS read is served
 # _25808_ is ~(request index 3), net2668 is serve, _08229_ is bit 18 of the response's next state.

@@ -171,15 +171,7 @@ scratch.readDef(patched_def)
 scratch_block = scratch.getBlock()
 
 
-# The shapes of a net that lie over the pin that its branch joins are left out of the held wiring,
-# so that the branch can reach that pin where the net's own via stands. Both are one net after the
-# splice.
-def overlaps(box, areas):
-    return any(box.xMin() < area.xMax() and area.xMin() < box.xMax() and box.yMin() < area.yMax()
-               and area.yMin() < box.yMax() for area in areas)
-
-
-def hold(net, free_areas=()):
+def hold(net):
     wire = net.getWire()
     if wire is not None:
         swire = odb.dbSWire.create(net, "ROUTED")
@@ -190,14 +182,10 @@ def hold(net, free_areas=()):
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 box = shape.shape
-                if free_areas and overlaps(box.getBox(), free_areas):
-                    continue
                 if box.isVia():
                     x, y = box.getViaXY()
-                    if box.getTechVia() is not None:
-                        odb.dbSBox.create(swire, box.getTechVia(), x, y, "NONE")
-                    else:
-                        odb.dbSBox.create(swire, box.getVia(), x, y, "NONE")
+                    via = box.getTechVia() if box.getTechVia() is not None else box.getVia()
+                    odb.dbSBox.create(swire, via, x, y, "NONE")
                 else:
                     odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
         odb.dbWire.destroy(wire)
@@ -213,6 +201,7 @@ new_pins = {}
 for number, inst_name, pin_name, net_name in edits:
     new_pins.setdefault(net_name, []).append((inst_name, pin_name))
 branches = {}
+joins = {}
 for index, name in enumerate(branched):
     net = scratch_block.findNet(name)
     moving = [scratch_block.findInst(inst).findITerm(pin) for inst, pin in new_pins[name]]
@@ -233,7 +222,8 @@ for index, name in enumerate(branched):
         iterm.disconnect()
         iterm.connect(temporary)
     branches[temporary.getName()] = name
-    hold(net, [anchor.getBBox()])
+    joins[temporary.getName()] = (anchor.getInst().getName(), anchor.getMTerm().getName())
+    hold(net)
     print("branch of %s: %d pins joined at %s/%s" % (name, len(moving), anchor.getInst().getName(),
                                                    anchor.getMTerm().getName()))
 held = 0
@@ -298,7 +288,37 @@ tech = block.getDb().getTech()
 
 # The decoder gives no patch rectangles to Python, so they are read in order from the net's entry in
 # the scratch session's DEF.
-def copy_wire(source, target_net, append, entry):
+# points of a wire on M1 within an area: path points on M1 and the feet of vias from M1
+def m1_points(wire, area):
+    points = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer().getName()
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            last = tuple(decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2])
+            if layer == "M1":
+                points.append(last)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            bottom = via.getBottomLayer().getName()
+            if bottom == "M1" and last is not None:
+                points.append(last)
+            layer = via.getTopLayer().getName() if layer == bottom else bottom
+        opcode = decoder.next()
+    return [point for point in points
+            if area.xMin() <= point[0] <= area.xMax() and area.yMin() <= point[1] <= area.yMax()]
+
+
+# A branch reaches its joining pin beside the net's own via, and the two meet only through the
+# cell's M1 pin, which extraction does not follow. An M1 segment along the pin joins the branch's
+# via to the net's.
+def copy_wire(source, target_net, append, entry, join=None):
     patches = [tuple(int(value) for value in match) for match in
                re.findall(r"RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)", entry)]
     decoder = odb.dbWireDecoder()
@@ -346,18 +366,39 @@ def copy_wire(source, target_net, append, entry):
         else:
             fail("net %s: wire opcode %d is not copied" % (target_net.getName(), opcode))
         opcode = decoder.next()
+    if join is not None:
+        area, targets = join
+        own = m1_points(source, area)
+        if not own or not targets:
+            unjoined.append("%s (%d points of the branch and %d of the net)" % (target_net.getName(), len(own), len(targets)))
+            own = targets = [(0, 0)]
+        start = own[0]
+        end = min(targets, key=lambda point: abs(point[0] - start[0]) + abs(point[1] - start[1]))
+        if start != end:
+            encoder.newPath(tech.findLayer("M1"), "ROUTED")
+            encoder.addPoint(*start)
+            if start[0] != end[0] and start[1] != end[1]:
+                encoder.addPoint(start[0], end[1])
+            encoder.addPoint(*end)
     encoder.end()
     if patches:
         fail("net %s: %d patches of its DEF entry not in its wire" % (target_net.getName(), len(patches)))
 
 
 routed_entries = net_entries(routed_def)
+unjoined = []
 for name in rerouted:
     copy_wire(scratch_block.findNet(name).getWire(), block.findNet(name), False, routed_entries[name])
 for temporary, name in branches.items():
-    if block.findNet(name).getWire() is None:
+    net = block.findNet(name)
+    if net.getWire() is None:
         fail("net %s had no wires to join" % name)
-    copy_wire(scratch_block.findNet(temporary).getWire(), block.findNet(name), True, routed_entries[temporary])
+    inst_name, pin_name = joins[temporary]
+    area = block.findInst(inst_name).findITerm(pin_name).getBBox()
+    copy_wire(scratch_block.findNet(temporary).getWire(), net, True, routed_entries[temporary],
+              (area, m1_points(net.getWire(), area)))
+if unjoined:
+    fail("no M1 point of the branch or of the net on the joining pin of %s" % ", ".join(unjoined))
 for name in untouchable_insts:
     block.findInst(name).setDoNotTouch(True)
 for name in untouchable_nets:
