@@ -28,7 +28,7 @@ $(BUILD)/metal_fix.odb: $(BUILD)/metal_fix.inputs $(BASE)/final/lze.odb
 	METAL_FIX_BASE=$(BASE)/final/lze.odb METAL_FIX_EDITS=$(METAL_FIX_EDITS) METAL_FIX_OUT=$(BUILD) \
 		METAL_FIX_LAYERS="$(METAL_FIX_LAYERS)" METAL_FIX_THREADS=$(METAL_FIX_THREADS) \
 		openroad -python -no_splash -exit flow/metal_fix.py > $(BUILD)/metal_fix.log 2>&1 || (tail -20 $(BUILD)/metal_fix.log; false)
-	@grep -E '^(edits|held nets|branch of|router violations|nets with new wires|layers of the new wires|dont_touch|metal fix)' $(BUILD)/metal_fix.log
+	@grep -E '^(edits|held nets|branch of|branches that|router violations|nets with new wires|layers of the new wires|dont_touch|metal fix)' $(BUILD)/metal_fix.log
 	$(call stream,$(BUILD)/final/lze.def,$(BUILD)/final/lze.gds,$(BUILD)/metal_fix_stream.log)
 	cp $(BUILD)/final/lze.odb $@
 
