@@ -257,8 +257,17 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - serious
      - A branch meets its net only through the cell's M1 pin, and sign-off's extraction found the wire of
        ``net2668`` (serve) in two parts.
-     - The metal fix joins the branch's via to the net's on the pin with an M1 segment.
-     - Sign-off's ``parasitics``
+     - The metal fix joins the branch's via to the net's with an M1 segment inside the pin's rectangles. An
+       L-shaped join that left the pin shorted two nets to neighbouring pins in LVS. Four branches whose ends
+       lie on separate parts of their pins remain unjoined and open.
+     - Sign-off's ``parasitics`` and ``lvs``
+   * - M6
+     - serious
+     - The held nets are special while the router runs, and the router does not apply corner spacing and cut
+       rules between its wires and them. Sign-off's ``routing`` and ``drc`` find such faults between new and
+       held wires.
+     - Open. The metal fix needs a check of its new wires against the held ones and a second routing pass.
+     - Sign-off's ``routing`` and ``drc``
    * - M4
      - serious
      - In the unused code of the APB state register, the synthesised logic of release 1.1 and the resynthesised

@@ -96,8 +96,8 @@ stays off the scan chains unless the fix splices it into one.
 Metal fix of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 carries interface revision 2 in metal and vias alone on release 1.1's layout. Every cell, place and
-fill of release 1.1 is kept, so the base masks of the 32 instances stay as they are. Only M1, V1, M2, V2 and M3
+Release 1.2 is to carry interface revision 2 in metal and vias alone on release 1.1's layout, and is not
+released yet (README, Release 1.2 in progress). Every cell, place and fill of release 1.1 is kept, so the base masks of the 32 instances stay as they are. Only M1, V1, M2, V2 and M3
 change: M2 and M3 carry the new wires, V2 joins them, and M1 and V1 are the vias onto the cells' M1 pins. M4 to
 M9, V3 to V8 and every base layer are those of release 1.1. The fix takes 28 cells of six groups
 (``spare_x180_y13``, ``spare_x203_y13``, ``spare_x203_y98``, ``spare_x203_y69``, ``spare_x246_y69`` and

@@ -1087,8 +1087,9 @@ and the RTL check compares the fix with the RTL.
 
 A net that loses a pin is routed again whole, and its old wires must lie on the declared layers. A net that only
 gains pins keeps its wires, and a branch joins the new pins to an existing pin of the net, the nearest one unless
-a ``branch`` line names another. The branch reaches that pin beside the net's own via, and an M1 segment along
-the pin joins the two, since extraction does not connect wires through a cell's pin. Every other net is held
+a ``branch`` line names another. The branch reaches that pin beside the net's own via, and an M1 segment inside
+the pin's own rectangles joins the two, since extraction does not connect wires through a cell's pin. Where the
+two lie on separate parts of the pin, no join is drawn and the stage names the net. Every other net is held
 as fixed wiring while the router runs, so that it can neither move nor reroute it. The router runs on M2 and M3
 alone, and the masks that change are M1, V1, M2, V2 and M3: M2 and M3 for the new wires, V2 between them, and M1
 and V1 for the vias onto the cells' M1 pins. Sign-off's ``frozen`` check keeps the ports, the clock tree, the

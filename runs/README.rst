@@ -556,3 +556,46 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 8,742.2 without taps
      - ``release_1_1.rst``
+   * - base-1
+     - 98cc55b, fresh clone
+     - release 1.1's flow to the final database at 12 threads: final DEF equal to clean-6's byte for byte (MD5
+       3937a43b)
+     - +5.0
+     - 0.0
+     - +3.3 (capture, FF)
+     - 0
+     - 0
+     - 8,742.2 without taps
+     - ``release_1_2.rst``
+   * - fix-logic
+     - ef9ea80, working build on base-1
+     - metal fix, sign-off --only frozen,equiv,rtl,structure,crossings: all pass after bit 0's unused-code term
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,742.2 without taps
+     - ``release_1_2.rst``
+   * - dev-full
+     - d7ea0f3, working build on base-1
+     - metal fix with branches on the nets' own vias, whole sign-off run: SIGNOFF FAIL (routing, drc, lvs,
+       parasitics)
+     - +5.0
+     - 
+     - +3.3 (capture, FF)
+     - 0
+     - 7
+     - 8,742.2 without taps
+     - ``release_1_2.rst``
+   * - dev-2
+     - 3b2070d, working build on base-1
+     - metal fix with joins inside the pins, whole sign-off run: SIGNOFF FAIL with 29 checks passing (routing,
+       drc; rebuilt against the models committed before it)
+     - +5.0
+     - 
+     - +3.3 (capture, FF)
+     - 0
+     - 5
+     - 8,742.2 without taps
+     - ``release_1_2.rst``

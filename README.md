@@ -9,6 +9,8 @@ Release 1.1 is signed off: one `make signoff` from a fresh clone of commit 98cc5
 (run `clean-6`) built the final database and gave SIGNOFF PASS in the signoff command's whole run, the record and
 the kept views included, and every project check passed (section Releases). The IR load stands on the project's
 estimate, since sign-off's `ir` check cannot take it (section What is closed and what is open).
+Release 1.2, interface revision 2 made in metal alone on release 1.1's layout, is in progress and not signed
+off (section Release 1.2 in progress).
 
 ![Layout of run clean-6](runs/layout.png)
 
@@ -67,7 +69,9 @@ slew and setup, and the hand-off views with their checks. The spare cells have a
 bad copies too, and the LEF, Liberty models, pin order and spare list are kept in `views/`, held to every build
 by sign-off's `rebuilt` check. One `make signoff` from a fresh clone of commit 98cc55b (`clean-6`) built the final
 database, and on it the signoff command's whole run gives SIGNOFF PASS (29 checks passing, the record's 19 items and the six kept views among them), and every project
-check passes. RTL freeze stands at commit a2d0e6d, and release 1.1 changed no RTL.
+check passes. RTL freeze stands at commit a2d0e6d, and release 1.1 changed no RTL. Interface revision 2
+changes `rtl/lze_apb.sv` and `rtl/lze_apb_engine.sv` after freeze (`ID` 0x4C5A4502, `BIST_STATUS` bit 18 the
+OR of the fail flags, design review case M1), for release 1.2.
 
 Open:
 
@@ -86,6 +90,32 @@ the grid of commit 7f8eaf2, with M8 and M9 straps that cross the keep-out to its
 `clean-6`. At the workload's power the estimate reads about 0.7 point above sign-off on VDD
 (`runs/power_grid.rst`). The settings of signoff 1.6d, the version that ran `signoff-6`, still have no key for
 that load.
+
+### Release 1.2 in progress
+
+Release 1.2 is to carry interface revision 2 in metal and vias alone on release 1.1's final database, with
+every cell, place and fill of 1.1 kept. `make signoff` now takes that path: it rebuilds 1.1's final database
+from commit 98cc55b and stops unless its final DEF equals 1.1's (`scripts/base/rebuild`), synthesises the
+current RTL for sign-off's `equiv`, applies the metal fix (`flow/metal_fix.py`, `eco/metal_fix.edits`), times
+its changed paths, writes the views, runs sign-off with `[frozen]` and the project's checks, the GDS layer
+check against 1.1 among them. The full flow from the RTL, which CI runs to placement, is no longer the release
+path. The record of the work is `runs/release_1_2.rst`.
+
+Closed on the working build (runs `base-1`, `dev-2`): the base rebuilt byte for byte; the RTL, bench (identity
+and fail-bit checks, three fault patches in sign-off's `faults` and in CI) and BIST netlist test for revision
+2; 28 spare cells wired by 86 edits with 0 router violations; sign-off's `frozen` (0 cells added, removed,
+resized or moved; M1 to M3 and V1 and V2 changed, V3 and up held), `equiv`, `rtl`, `lvs` and `bench`; the
+changed paths met in every mode and corner (worst setup +354.7 ps, func at SS); only M1, V1, M2, V2 and M3 differ
+from 1.1's GDS; the LEF, pin order and spare list equal to the kept views.
+
+Open, so no commit is release 1.2 yet:
+
+- Corner spacing between the fix's new wires and the held wires: sign-off's `routing` (4 on M2, 9 on M3) and
+  `drc` (M2.S.6 2, M3.S.6 3) fail on run `dev-2`, listed in `signoff/pending`. The router does not apply those
+  rules against nets held as special wiring (design review case M6).
+- Four branches meet their nets only through a cell pin, without the M1 join (`runs/release_1_2.rst`).
+- The release build itself (`make signoff` from a clean clone, `--record`, `--release`) has not been run.
+- The IR load's 'tool:' row still gives run clean-4's figures, to be renewed by the release run.
 
 ## Releases
 
@@ -147,7 +177,11 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make keep-views    # copy the LEF, Liberty models, pin order and spare list into views/
     make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
     make layout-picture LAYOUT_RUN=NAME   # runs/layout.png from the final DEF
-    make signoff       # everything from a clean checkout past the setup gate, views, signoff's whole run, the project's checks
+    make base          # release 1.1's final database rebuilt from commit 98cc55b in build/base, checked against its DEF digest
+    make metal-fix     # the metal fix of eco/metal_fix.edits on that database, with its GDS
+    make metal-fix-timing     # setup, hold, slew and capacitance of the fix's changed paths, every mode and corner
+    make gds-layers gds-layers-faults   # the fix's GDS against 1.1's, layer by layer, and the check on bad copies
+    make signoff       # from a clean checkout: base, fix, views, signoff's whole run with [frozen], the project's checks
 
 `BUILD=build/NAME` moves a flow run to another folder. Every stage reruns when the content of its inputs
 changes. `build` may be a link to a cache folder.
