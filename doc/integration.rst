@@ -452,13 +452,13 @@ clock:
 
 1. Edge 1 is the first rising edge of the domain's clock at which the port is sampled low. Every register of the
    domain takes its reset value at edge 3, and the domain's outputs are low from then on.
-2. A port that is sampled low at a single edge resets the domain for one cycle. To reset a domain, its clock must
-   run for at least three edges with the port low.
+2. A port that is sampled low at a single edge resets the domain for one cycle. The reset acts at edge 3, so the
+   clock must run for three edges from edge 1, and the port needs to be low at edge 1 only.
 3. When the port rises, edge 1 is the first edge at which it is sampled high, and the domain's registers make
    their first functional update at edge 3.
 4. After ``rst_n``, the engine clears its head table before it accepts the first beat, so ``s_axis_tready`` rises
-   no earlier than 256 cycles after edge 3. After ``presetn``, an access whose SETUP phase comes in the first cycle
-   after the port rises waits until edge 3 and then completes.
+   no earlier than 256 cycles after edge 3. After ``presetn``, an access whose SETUP phase is sampled at edge 1 or
+   edge 2 after the port rises waits until edge 3 and then completes.
 
 A source holds ``s_axis_tvalid`` low while ``rst_n`` is low. An access to a ``clk``-side register while ``rst_n``
 holds the engine in reset waits without a time-out. What each port does in a reset is given in Peppermint-LZE

@@ -169,8 +169,8 @@ whatever ``s_axis_tlast`` says, and the next beat begins the next block. A longe
 
 Once the first beat of a block of two or more beats has been written to the history, ``s_axis_tready`` stays high from the next cycle until
 the cycle after the block's last beat is accepted. A beat accepted in that cycle belongs to the next block and
-waits in a skid register. ``s_axis_tready`` is then low until the block's history is released and the head table
-clear after its last insertion is done, and while a BIST run is pending or in progress (``block_hold``, which the
+waits in a skid register. ``s_axis_tready`` is then low until the block's history is released and, where its last insertion came first,
+the head table clear after that insertion is done, and while a BIST run is pending or in progress (``block_hold``, which the
 BIST controller raises a few cycles after the ``clk`` side takes the start).
 
 Between blocks ``s_axis_tready`` is high only every other cycle, until the next block's first beat arrives, so at
@@ -370,10 +370,12 @@ Access behaviour
 in every other cycle.
 
 An access that needs the ``clk`` side raises a request that crosses to ``clk`` through an ``lze_sync``, and the
-answer returns through another. With both domains out of reset it takes four or five wait states, and at most
-10. While the ``clk`` domain is in reset ``apb_pready`` stays low. The ``clk`` side serves no request in the
-first 31 cycles after its edge 3, so that an acknowledge cut short by the reset has settled on ``pclk``. The
-access then completes with the values that the ``clk`` domain holds after the reset. There is no time-out.
+answer returns through another. With both domains out of reset it takes four or five wait states. While the
+``clk`` domain is in reset ``apb_pready`` stays low. The exception is an access that the ``clk`` side served
+before edge 3, which can still complete at one of the next three ``pclk`` edges with the values from before the
+reset. The ``clk`` side serves no request in the first 31 cycles after its edge 3, so that an acknowledge cut
+short by the reset has settled on ``pclk``. An access served after the reset then completes with the values that
+the ``clk`` domain holds after the reset. There is no time-out.
 
 The request and its acknowledge return to idle from any state that a reset of one side leaves, in the sense of
 the self-recovery of section 4.3 of "Code Generation and Verification of A FIFO-type Memory with Self-recovery
@@ -411,7 +413,8 @@ confirms them against the RTL.
    * - Work lost
      - Every block not yet sent in full. A packet on ``m_axis`` ends without ``m_axis_tlast``, and the DMA, reset
        by the same ``rst_n``, drops it. A BIST run is abandoned.
-     - The access in progress. A BIST start within it may or may not be carried out, and ``BIST_STATUS`` tells.
+     - The access in progress. A BIST start within it may or may not be carried out. If it was, ``running``
+       reads 1 until its run ends. If not, ``BIST_STATUS`` is unchanged.
    * - Other domain
      - APB keeps running. Accesses to ``pclk`` registers answer at once, and accesses that need the ``clk``
        side wait.
@@ -419,8 +422,8 @@ confirms them against the RTL.
    * - First transfer after
      - ``s_axis`` accepts the first beat after the head table clear, no earlier than 256 cycles after edge 3.
        ``m_axis`` sends the next block's stream. A ``clk``-side access that waited completes.
-     - An access whose SETUP phase comes in the first cycle after the port rises is served. It waits until edge
-       3 and then completes as a normal access.
+     - An access whose SETUP phase is sampled at edge 1 or edge 2 after the port rises is served. It waits
+       until edge 3 and then completes as a normal access.
 
 ``rst_n`` is the ARESETn of both streams, so a source holds ``s_axis_tvalid`` low while ``rst_n`` is low. A beat
 offered in the two edges before edge 3 could otherwise be accepted and is then lost with its block. The first
@@ -460,7 +463,8 @@ order is free. Free means that the order changes cycle counts only, never the ou
    * - Head macro
      - Insertion read and write, clear
      - Never at the same time. The clear runs after the last insertion of a block, after reset and after BIST,
-       and the first insertion of the next block waits for it. The read for a position is issued after the
+       and the first insertion of the next block waits for it. A block released before its last insertion
+       stops inserting and gets no clear. The read for a position is issued after the
        write for the position before, so it sees that entry.
    * - Probability word
      - Read for a decision, write-back of the previous decision

@@ -67,8 +67,8 @@ position before is coded as a literal. When the selector takes a match or a rep,
 position on are dropped and the finder restarts at the first position after the match with the new reps.
 
 The history, the chain links and the head table hold one block. The next block's ingest starts only when the
-selector has committed the token that covers the last byte of the current block, and the head table has been
-cleared. Before that point the selector can still take a match that restarts the search at any later position
+selector has committed the token that covers the last byte of the current block, and, where the block's last
+insertion came first, the head table has been cleared. Before that point the selector can still take a match that restarts the search at any later position
 of the block, so the history and the links must still hold it.
 
 The token interface between ``lze_select`` and ``lze_coder`` is a valid and ready handshake driven from the
@@ -138,7 +138,9 @@ Hash and insertion
 
 The hash of position p is h(p) = (B[p] xor (B[p+1] << 1) xor (B[p+2] << 2)) and 0x3FF, a 10-bit value. For p from
 0 to N - 3 in order, insertion sets link[p] to head[h(p)] and then sets head[h(p)] to a valid entry holding p.
-Positions N - 2 and N - 1 are not inserted. Every head is invalid at the start of every block.
+Positions N - 2 and N - 1 are not inserted. Every head is invalid at the start of every block. In the RTL, head
+entries left by a block released before its last insertion only lengthen chains with candidates of fewer than 3
+bytes, so the tokens are unchanged.
 
 Search
 ~~~~~~
@@ -426,7 +428,7 @@ both streams, so the router and the DMA reset with the engine. The cycle counts 
 are given in the interface document (Peppermint-LZE interface, section Resets).
 
 After a ``clk`` domain reset, ingest clears the head table before it accepts the first beat. The clear is also run
-after every BIST run and after the last insertion of every block.
+after every BIST run and after the last insertion of every block that is released after that insertion.
 
 Clock tree
 ~~~~~~~~~~
