@@ -43,8 +43,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=smoke", "+test=incompressible", "+test=workload", "+test=short", "+test=backpressure",
-                 "+test=stalls", "+test=reset_input", "+test=reset_output", "+test=preset", "+test=bist_faults",
-                 "+test=bist_traffic", "+test=apb_clk_reset"]
+                 "+test=stalls", "+test=reset_input,reset_output", "+test=preset", "+test=bist_faults",
+                 "+test=bist_traffic", "+test=apb_clk_reset", "+test=held_beat_bist,blocks_in_handshake"]
   },
   "spec": "doc/specification.rst",
   "model": "model/lze_model.py",

@@ -53,6 +53,7 @@ module lze #(
   logic                block_hold;
   logic                heads_clear;
   logic                front_idle;
+  logic                front_held;
   logic                back_idle;
   logic                blocks_in;
   logic                block_sent;
@@ -178,6 +179,7 @@ module lze #(
     .block_hold         (block_hold),
     .heads_clear        (heads_clear),
     .front_idle         (front_idle),
+    .front_held         (front_held),
     .blocks_in          (blocks_in),
     .token_valid        (token_valid),
     .token_ready        (token_ready),
@@ -535,6 +537,7 @@ module lze #(
     .clk                 (group_clk[2]),
     .reset               (reset),
     .front_idle          (front_idle),
+    .front_held          (front_held),
     .back_idle           (back_idle),
     .block_received      (blocks_in),
     .block_sent          (block_sent),

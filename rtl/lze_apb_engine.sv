@@ -11,6 +11,7 @@ module lze_apb_engine #(
   output logic [31:0]       response,
 
   input  logic              front_idle,
+  input  logic              front_held,
   input  logic              back_idle,
   input  logic              block_received,
   input  logic              block_sent,
@@ -52,7 +53,7 @@ module lze_apb_engine #(
 
   always_comb begin
     case (request_index)
-      STATUS: selected = {29'd0, bist_done, bist_running, !(front_idle && back_idle)};
+      STATUS: selected = {29'd0, bist_done, bist_running, !(front_idle && back_idle) || front_held};
       BIST_STATUS: selected = {13'd0, |bist_fail, bist_running, bist_done, {(16 - MACROS){1'b0}}, bist_fail};
       BLOCKS_IN: selected = blocks_in;
       BLOCKS_OUT: selected = blocks_out;

@@ -13,6 +13,7 @@ module lze_front #(
   input  logic                  block_hold,
   input  logic                  heads_clear,
   output logic                  front_idle,
+  output logic                  front_held,
   output logic                  blocks_in,
 
   output logic                  token_valid,
@@ -63,6 +64,7 @@ module lze_front #(
   logic [38:0]       link_write_data;
   logic              block_release;
   logic              ingest_idle;
+  logic              beat_held;
   logic              tokens_empty;
 
   logic              restart_valid;
@@ -94,6 +96,7 @@ module lze_front #(
     .block_release      (block_release),
     .blocks_in          (blocks_in),
     .ingest_idle        (ingest_idle),
+    .beat_held          (beat_held),
     .lines_written      (lines_written),
     .insert_count       (insert_count),
     .insert_done        (insert_done),
@@ -204,8 +207,10 @@ module lze_front #(
   always_ff @(posedge clk) begin
     if (reset) begin
       front_idle <= 1'b0;
+      front_held <= 1'b0;
     end else begin
       front_idle <= ingest_idle && tokens_empty;
+      front_held <= beat_held;
     end
   end
 

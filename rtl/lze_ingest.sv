@@ -12,6 +12,7 @@ module lze_ingest (
   input  logic                  block_release,
   output logic                  blocks_in,
   output logic                  ingest_idle,
+  output logic                  beat_held,
 
   output logic [9:0]            lines_written,
   output logic [13:0]           insert_count,
@@ -141,7 +142,10 @@ module lze_ingest (
       ready_q <= !skid_next && (open_next || (!active_next && !clear_pending && !clear_busy && !block_hold && !ready_q));
       block_open <= open_next;
       block_active <= active_next;
-      blocks_in <= beat_closes;
+      // A block's final beat counts at its handshake: when it is written at once, or when it enters the skid
+      // register (a held beat is always the first of its block, so only s_axis_tlast closes it), and not again
+      // when the held beat is written.
+      blocks_in <= (beat_closes && !skid_valid) || (skid_fill && in_last);
       if (block_release) begin
         beat_count <= '0;
         lines_written <= '0;
@@ -324,6 +328,9 @@ module lze_ingest (
     end
   end
 
+  // The skid register is left out of ingest_idle, so that BIST can run while a beat waits there; beat_held
+  // tells that such a beat has been accepted.
   assign ingest_idle = !block_active && !in_valid && !clear_pending && !clear_busy;
+  assign beat_held = skid_valid;
 
 endmodule

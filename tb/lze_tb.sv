@@ -337,6 +337,7 @@ module lze_tb;
   int cycles_since_release = 0;
   bit first_beat_pending = 1'b1;
   bit new_block_forbidden = 1'b0;
+  longint source_accept_cycle [$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -348,6 +349,7 @@ module lze_tb;
       source_blocks = 0;
       cycles_since_release = 0;
       first_beat_pending = 1'b1;
+      source_accept_cycle.delete();
     end else begin
       source_reset = 1'b0;
       cycles_since_release++;
@@ -366,6 +368,7 @@ module lze_tb;
           void'(source_queue.pop_front());
         end
         source_presenting = 1'b0;
+        source_accept_cycle.push_back(cycle);
         source_beats++;
         progress++;
         if (s_axis_tlast || source_beat_in_block == 511) begin
@@ -730,6 +733,35 @@ module lze_tb;
     expect_read(REG_BLOCKS_IN, 32'(blocks_in));
     expect_read(REG_BLOCKS_OUT, 32'(blocks_out));
     expect_read(REG_BYTES_OUT, 32'(bytes_out));
+  endtask
+
+  // A final beat is counted a few cycles after its handshake, and the interface gives no figure for this, so
+  // the read starts eight cycles after the bench takes its own count. No final beat may be accepted during
+  // the read, so that the value is exact.
+  task automatic expect_blocks_in(input string what);
+    int expected;
+    logic [31:0] data;
+    bit slave_error;
+    expected = source_blocks;
+    wait_cycles(8);
+    apb_read(REG_BLOCKS_IN, data, slave_error);
+    if (source_blocks != expected) begin
+      error($sformatf("%s: a final beat was accepted during the read of BLOCKS_IN", what));
+    end
+    if (slave_error || data != 32'(expected)) begin
+      error($sformatf("%s: BLOCKS_IN reads %08x with PSLVERR %b, expected %08x", what, data, slave_error,
+                      expected));
+    end
+  endtask
+
+  // beat counts the handshakes from 0, and the messages number beats from 1
+  task automatic expect_next_cycle(input int beat, input string what);
+    if (source_accept_cycle.size() <= beat) begin
+      error($sformatf("%s: beat %0d has not been accepted", what, beat + 1));
+    end else if (source_accept_cycle[beat] != source_accept_cycle[beat - 1] + 1) begin
+      error($sformatf("%s: beat %0d accepted %0d cycles after beat %0d, expected 1", what, beat + 1,
+                      source_accept_cycle[beat] - source_accept_cycle[beat - 1], beat));
+    end
   endtask
 
   function automatic real cycles_per_byte(input int first_block, input int last_block);
@@ -1377,21 +1409,141 @@ module lze_tb;
     check_counters();
   endtask
 
-  // sequence
-  initial begin
-    int seed;
+  // Block A (32 beats) ends with s_axis_tlast and the first beat of block B (3 beats) is accepted in the
+  // next cycle, so it waits in the skid register. A BIST start follows while A is still in the engine and
+  // its output is held, so the run begins only once A's packet has left and B's first beat waits through it.
+  task automatic run_held_beat_bist();
+    logic [31:0] status;
+    bit slave_error;
+    int reads_running;
+    int reads_after_packet;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "smoke";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    void'($value$plusargs("cases=%s", case_directory));
+    sink_hold = 1'b1;
+    load_case("o5_literal_context", 1, 1);
+    load_case("short_blocks", 1, 1);
+    wait_beats(33);
+    expect_next_cycle(32, "first beat of block B");
+    $display("block A's last beat accepted at cycle %0d, block B's first at cycle %0d", source_accept_cycle[31],
+             source_accept_cycle[32]);
 
+    wait_cycles(190);
+    expect_write(REG_BIST_CONTROL, BIST_ONE_BACKGROUND | BIST_START, 4'b1111);
+    new_block_forbidden = 1'b1;
+    $display("BIST start written at cycle %0d", cycle);
+    expect_read(REG_STATUS, 32'h3);
+
+    wait_cycles(1000);
+    $display("m_axis_tready raised at cycle %0d", cycle);
+    sink_hold = 1'b0;
+
+    // engine_busy stays high from B's first handshake on, before the run, through it and after it
+    reads_running = 0;
+    reads_after_packet = 0;
+    do begin
+      apb_read(REG_STATUS, status, slave_error);
+      if (status[1]) begin
+        reads_running++;
+        if (sink_blocks != 0) begin
+          reads_after_packet++;
+        end
+        if (slave_error || status != 32'h3) begin
+          error($sformatf("STATUS reads %08x with PSLVERR %b while block B's first beat waits, expected 00000003",
+                          status, slave_error));
+        end
+        if (source_beats != 33) begin
+          error("a beat of block B was accepted during the BIST run");
+        end
+        wait_cycles(650);
+      end
+    end while (status[1]);
+    $display("STATUS read %0d times during BIST, %0d of them after block A's packet had left at cycle %0d",
+             reads_running, reads_after_packet, block_end_cycle.size() != 0 ? block_end_cycle[0] : 0);
+    if (status != 32'h5) begin
+      error($sformatf("STATUS reads %08x as BIST ends, expected 00000005", status));
+    end
+    if (reads_after_packet < 20) begin
+      error($sformatf("only %0d reads of STATUS fell in the BIST run after block A had left", reads_after_packet));
+    end
+    expect_read(REG_BIST_STATUS, 32'h0001_0000);
+    new_block_forbidden = 1'b0;
+
+    wait_drained();
+    expect_read(REG_STATUS, 32'h4);
+    check_counters();
+  endtask
+
+  // BLOCKS_IN follows the handshake of every final beat, however the block ends and wherever the beat goes
+  task automatic run_blocks_in_handshake();
+    expect_read(REG_BLOCKS_IN, 32'h0);
+
+    // a one-beat block accepted in the cycle after the last beat of a block of 32 waits in the skid register
+    sink_hold = 1'b1;
+    load_case("o5_literal_context", 1, 1);
+    load_case("one_beat", 0, 1);
+    wait_beats(33);
+    expect_next_cycle(32, "one-beat block");
+    $display("the one-beat block was accepted at cycle %0d", source_accept_cycle[32]);
+    expect_blocks_in("one-beat block in the skid register");
+    wait_cycles(500);
+    expect_blocks_in("one-beat block in the skid register, 500 cycles on");
+    sink_hold = 1'b0;
+    wait_drained();
+    expect_read(REG_BLOCKS_IN, 32'h2);
+
+    // closing beats written at once: a one-beat block and the last of eight beats, each on an idle engine
+    load_case("one_beat", 1, 1);
+    wait_beats(34);
+    expect_blocks_in("one-beat block written at once");
+    load_case("o1_rep_restart");
+    wait_beats(42);
+    expect_blocks_in("eight-beat block ended by s_axis_tlast");
+    wait_drained();
+    check_counters();
+
+    // A 512th beat without s_axis_tlast ends its block, and the next beat, accepted in the following cycle,
+    // starts a block of four. The reset then drops both, since coding 8 KB would make the run long.
+    load_case("long_block_without_tlast");
+    wait_beats(42 + 512);
+    expect_blocks_in("block ended by its 512th beat");
+    expect_next_cycle(42 + 512, "first beat after the 512th");
+    expect_blocks_in("first beat after the 512th, which is no final beat");
+    begin_clk_reset();
+    wait_cycles(24);
+    end_clk_reset();
+    expect_read(REG_BLOCKS_IN, 32'h0);
+    load_case("one_beat", 2, 1);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // +test can name several runs, separated by commas, with both domains reset and the stream models set
+  // back before each run after the first
+  task automatic restart_bench();
+    source_gap_percent = 0;
+    source_stall_permille = 0;
+    source_stall_max = 0;
+    source_stall = 0;
+    new_block_forbidden = 1'b0;
+    sink_hold = 1'b0;
+    sink_single = 1'b0;
+    sink_gap_percent = 0;
+    sink_stall_permille = 0;
+    sink_stall_max = 0;
+    sink_stall = 0;
+    apb_wait_check = 1'b1;
+    apb_immediate = 1'b0;
+    pready_low_expected = 1'b0;
+    tclk_running = 1'b0;
+    fail_checks_running = 0;
+    fail_checks_flagged = 0;
+    loaded_block_bytes.delete();
+    block_end_cycle.delete();
+    @(negedge clk);
     reset_both();
+  endtask
 
-    case (test_name)
+  task automatic run_named(input string name);
+    case (name)
       "smoke": run_smoke();
       "incompressible": run_incompressible();
       "workload": run_workload();
@@ -1404,8 +1556,37 @@ module lze_tb;
       "bist_faults": run_bist_faults();
       "bist_traffic": run_bist_traffic();
       "apb_clk_reset": run_apb_clk_reset();
-      default: fatal($sformatf("unknown test %s", test_name));
+      "held_beat_bist": run_held_beat_bist();
+      "blocks_in_handshake": run_blocks_in_handshake();
+      default: fatal($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // sequence
+  initial begin
+    int seed;
+    int start;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("cases=%s", case_directory));
+
+    reset_both();
+
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (start != 0) begin
+          restart_bench();
+        end
+        run_named(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     finish_run();
   end
