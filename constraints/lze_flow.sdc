@@ -25,13 +25,17 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # The group muxes select the functional clocks or the test clocks, never both, so the two sets
 # are exclusive. Paths between tclk and its phases stay timed, as the capture mode needs them.
-set_clock_groups -logically_exclusive -group {clk pclk} -group {tclk tclk_phase0 tclk_phase1 tclk_phase2 tclk_phase3}
+set_clock_groups -logically_exclusive -group {clk pclk} \
+    -group {tclk tclk_phase0 tclk_phase1 tclk_phase2 tclk_phase3 tclk_phase0_out tclk_phase1_out tclk_phase2_out tclk_phase3_out}
 
 # In shift every register runs on its group's phase, and in capture the clk registers run on tclk
 # and the pclk registers on tclk_phase2. tclk is parked while scan_en changes, so no launch on tclk
 # meets a capture on a phase at one register, and phases 0, 1 and 3 clock nothing in capture. Without
 # this, hold repair after the tree met 16,000 checks that no mode makes.
-set_clock_groups -logically_exclusive -group {tclk} -group {tclk_phase0 tclk_phase1 tclk_phase3}
+# The forwarded phase clocks are references of the scan ports in shift alone, so they are exclusive
+# of tclk as well.
+set_clock_groups -logically_exclusive -group {tclk} \
+    -group {tclk_phase0 tclk_phase1 tclk_phase3 tclk_phase0_out tclk_phase1_out tclk_phase2_out tclk_phase3_out}
 
 # tclk_phase2 also clocks the pclk registers in capture, whose paths to and from the clk registers on
 # tclk are real. The flow leaves their hold to the capture mode's SDC and the ECO stage, so that the
@@ -90,6 +94,19 @@ set_input_delay {*}$tclk_outside -max 1000 $test_inputs
 set_input_delay {*}$tclk_outside -min 0 $test_inputs
 set_output_delay {*}$tclk_outside -max 1000 [get_ports {scan_out[*]}]
 set_output_delay {*}$tclk_outside -min 0 [get_ports {scan_out[*]}]
+
+# In shift the scan ports of group g count from tclk_phase<g>_out at the scan_phase_clk[g] pin, as in
+# the shift mode's SDC. That edge leaves the block 400 to 480 ps at SS before the group's registers
+# are clocked, so the scan inputs need hold delay that the mean arrival of tclk hides.
+foreach group {0 1 2 3} {
+    set first [expr {4 * $group}]
+    set scan_inputs [get_ports [lmap chain {0 1 2 3} {format "scan_in\[%d\]" [expr {$first + $chain}]}]]
+    set scan_outputs [get_ports [lmap chain {0 1 2 3} {format "scan_out\[%d\]" [expr {$first + $chain}]}]]
+    set_input_delay -clock tclk_phase${group}_out -max 4000 -add_delay $scan_inputs
+    set_input_delay -clock tclk_phase${group}_out -min 0 -add_delay $scan_inputs
+    set_output_delay -clock tclk_phase${group}_out -max 4000 -add_delay $scan_outputs
+    set_output_delay -clock tclk_phase${group}_out -min 0 -add_delay $scan_outputs
+}
 
 # In func the scan inputs are plain ports on clk with the input stream's budget, so they are timed
 # against clk as well. Timed against tclk alone, the ECO's hold repair put delay cells on scan_in[4]

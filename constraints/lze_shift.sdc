@@ -41,8 +41,10 @@ set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late 1.10 -cell_delay $memory_cells
 
 # port budgets
-# Every interface counts from the phase of the group that holds its registers: the input stream
-# in group 0, the output stream in group 3, APB and both resets in group 2.
+# The scan ports of group g count from its forwarded phase clock, tclk_phase<g>_out, at the
+# scan_phase_clk[g] pin, whose edge leaves the block before the group's registers are clocked. Every
+# other interface counts from the mean arrival of the phase of the group that holds its registers:
+# the input stream in group 0, the output stream in group 3, APB and both resets in group 2.
 source /opt/signoff/sdc.tcl
 
 foreach group {0 1 2 3} {
@@ -50,10 +52,10 @@ foreach group {0 1 2 3} {
     set first [expr {4 * $group}]
     set scan_inputs [get_ports [lmap chain {0 1 2 3} {format "scan_in\[%d\]" [expr {$first + $chain}]}]]
     set scan_outputs [get_ports [lmap chain {0 1 2 3} {format "scan_out\[%d\]" [expr {$first + $chain}]}]]
-    set_input_delay {*}$phase_outside -max 4000 $scan_inputs
-    set_input_delay {*}$phase_outside -min 0 $scan_inputs
-    set_output_delay {*}$phase_outside -max 4000 $scan_outputs
-    set_output_delay {*}$phase_outside -min 0 $scan_outputs
+    set_input_delay -clock tclk_phase${group}_out -max 4000 $scan_inputs
+    set_input_delay -clock tclk_phase${group}_out -min 0 $scan_inputs
+    set_output_delay -clock tclk_phase${group}_out -max 4000 $scan_outputs
+    set_output_delay -clock tclk_phase${group}_out -min 0 $scan_outputs
 
     set inputs {}
     set outputs {}

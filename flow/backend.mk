@@ -22,7 +22,7 @@ eco: $(BUILD)/eco.odb
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; false)
-	@grep -E '^(slack|latency|hold buffers)' $(BUILD)/cts.log
+	@grep -E '^(slack|scan input hold|latency|hold buffers)' $(BUILD)/cts.log
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.inputs $(BUILD)/cts.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; false)

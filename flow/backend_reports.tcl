@@ -12,6 +12,27 @@ proc report_corner_slack {label} {
     }
 }
 
+# Worst hold slack of the paths from the scan inputs, which the flow SDC times against each group's
+# forwarded phase clock at its scan_phase_clk pin, in each scene.
+proc report_scan_input_hold {label} {
+    foreach name [sta::scenes] {
+        set worst ""
+        foreach port [get_ports {scan_in[*]}] {
+            set paths [find_timing_paths -path_delay min -from $port -scenes $name -group_path_count 1]
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name $port] [get_full_name [get_property $path endpoint]]]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            error "no hold path from the scan inputs in scene $name"
+        }
+        puts "scan input hold $label, $name: worst [format %.1f [lindex $worst 0]] ps, [lindex $worst 1] to [lindex $worst 2]"
+    }
+}
+
 # Hold buffers by the kind of pin that they feed, and their share of the cell area.
 proc report_hold_buffers {} {
     set block [ord::get_db_block]

@@ -340,6 +340,7 @@ puts "clock pin slew: [llength [concat {*}[dict values $slow_clock_pins]]] pins 
 
 report_clock_latency -clocks {clk pclk tclk}
 report_corner_slack "after the tree"
+report_scan_input_hold "after the tree"
 
 # repair
 # Setup first, as at placement. Hold repair inserts its buffers ahead of the failing load pins
@@ -360,6 +361,7 @@ global_connect
 estimate_parasitics -placement
 report_clock_latency -clocks {clk pclk tclk}
 report_corner_slack "after repair"
+report_scan_input_hold "after repair"
 report_clock_skew -setup
 report_design_area
 report_cell_usage

@@ -58,11 +58,13 @@ modes = ["func", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
+# the scan ports of group g count from their own phase clock forwarded on scan_phase_clk[g]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
