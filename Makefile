@@ -123,27 +123,21 @@ power-sources: $(BUILD)/pdn.odb
 	$(OPENROAD) scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 || (tail -5 $(BUILD)/power_sources.log; false)
 include flow/checks.mk
 
-include flow/metal_fix.mk
-include flow/gds_checks.mk
-
-# sign-off of the release
-# Release 1.2 is the metal fix on release 1.1's database. From a clean checkout: release 1.1's
-# final database rebuilt from its commit, the synthesis of the current RTL for the equivalence
-# check, the metal fix with the timing of its changed paths, the hand-off views, the floorplan
-# check, the signoff command's whole run with its frozen check, and then the project's checks on
-# the final database, the GDS compared with release 1.1's among them. Each goes ahead when an
-# earlier one fails, and the target fails at the end if any did.
+# sign-off
+# From a clean checkout: the RTL through every stage to the ECO, the post-route repair and the hand-off views, the
+# floorplan check, the signoff command's whole run, and then the project's checks on the final
+# database, since the IR load takes the workload's power from that run. Each goes ahead when an
+# earlier one fails, and the target fails at the end if any did. Detailed
+# routing starts whatever the setup slack at global route, so that every miss reaches the reports.
 .PHONY: signoff
-
-signoff: $(BUILD)/metal_fix.odb $(BUILD)/synth/lze.v
-	$(MAKE) --no-print-directory -j 3 views
+signoff: ROUTE_SETUP_LIMIT = none
+signoff: $(BUILD)/post_route.odb
+	$(MAKE) --no-print-directory views
 	@status=0; \
-	$(MAKE) --no-print-directory -j 5 metal-fix-timing || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
 	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \
 		SHIFT_POWER_DB=$(BUILD)/final/lze.odb IR_LOAD_REPORT=build/signoff/lze/report.json \
-		IR_LOAD_GRID=$(BASE)/src/build/flow/pdn.odb SPARE_PLAN=$(BASE)/spares.odb SPARE_USED=$(METAL_FIX_EDITS) \
-		GDS_CHECKS=gds-layers CHECK_WORK=build/checks/final || status=1; \
+		CHECK_WORK=build/checks/final || status=1; \
 	exit $$status

@@ -18,8 +18,8 @@ INPUTS_views = $(VIEWS_INPUTS)
 
 views: $(VIEWS)/lze.lef
 
-# The release takes its views from the metal fix, and a full flow run from VIEW_SOURCE=$(BUILD)/post_route.odb.
-VIEW_SOURCE ?= $(BUILD)/metal_fix.odb
+# the final database of the flow
+VIEW_SOURCE ?= $(BUILD)/post_route.odb
 
 $(VIEW_CORNERS:%=$(VIEWS)/lze_%.lib): $(VIEWS)/lze_%.lib: $(BUILD)/views.inputs $(VIEW_SOURCE)
 	@mkdir -p $(VIEWS)

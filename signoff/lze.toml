@@ -2,25 +2,14 @@ include = ["signoff/lze.limits.toml", "signoff/lze.power.toml"]
 design = "design.json"
 patience = 4
 
-# the flow's folder, moved like the Makefile's BUILD with -D build=..., and release 1.1's rebuilt
-# database under the metal fix
+# the flow's folder, moved like the Makefile's BUILD with -D build=...
 [vars]
 build = "build/flow"
-base = "build/base"
 
 [files]
 synth = "$build/synth/lze.v"
 odb = "$build/final/lze.odb"
 gds = "$build/final/lze.gds"
-
-# Release 1.2 changes function in metal and vias alone. The check holds what it names, so layers
-# lists every metal and via layer that the metal fix must leave as it was: all but M1, V1, M2, V2
-# and M3, the five masks that it changes.
-[frozen]
-start = "$base/final/lze.odb"
-keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "interface revision 1.2 is wired from spare cells of release 1.1's base layers on M1 to M3, so that only those metal and via masks change"
 
 [[mode]]
 name = "func"
@@ -146,7 +135,7 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries chain data only in shift; in func it shows the last register of its chain, which may be a pclk register"
 
-# faults in the fail bit and identity of interface revision 1.2
+# faults in the fail bit and identity of interface revision 2
 [[fault]]
 patch = "tests/faults/fail_without_macro0.patch"
 fails = "bench"
