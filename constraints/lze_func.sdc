@@ -61,6 +61,15 @@ set_output_delay {*}$clk_outside -min 0 $output_stream
 
 set_input_delay {*}$clk_outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+
+# scan_en is held low in func, so every scan flop takes its D input and no value on scan_in reaches
+# a register. The setup check from scan_in to the SI pin of its chain's first flop is therefore no
+# path of this mode, while that path needs about 500 ps of delay for shift hold against the
+# forwarded phase clock. The scan check of make check proves the structure that this rests on:
+# each scan_in reaches, through buffers and delay cells alone, only the SI pin of its chain's first
+# flop, and the SE pin of every scan flop is driven from scan_en through buffers alone. The hold
+# check from scan_in stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 

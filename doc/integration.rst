@@ -334,7 +334,8 @@ Port budgets
 ------------
 
 External delays are the chip's share of each path, counted from the mean clock arrival at the block's registers
-(section Clocks), with every port driven by BUFx4_ASAP7_75t_R and loaded by 10 fF. The internal budgets follow
+(section Clocks), except those of the scan ports in shift, which count from the edge of ``tclk_phase<c/4>_out``
+at the ``scan_phase_clk[c/4]`` pin, with every port driven by BUFx4_ASAP7_75t_R and loaded by 10 fF. The internal budgets follow
 from them (Peppermint-LZE specification, section Port timing budgets). The minimum external delay is 0 on every
 port.
 
@@ -361,10 +362,10 @@ port.
    * - ``scan_in``, ``scan_out``
      - func
      - ``clk``
-     - 0.5
+     - 0.5; ``scan_in`` has no setup check in func, since ``scan_en`` is low
    * - ``scan_in``, ``scan_out``
      - shift
-     - ``tclk_phase<c/4>``
+     - ``tclk_phase<c/4>_out`` at ``scan_phase_clk[c/4]``
      - 4.0 of the 10 ns period
    * - every other port
      - shift, capture

@@ -1265,7 +1265,8 @@ This leaves about 430 um2 for the repair after routing and for the ECO before th
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
 
-External delays count from the mean clock arrival at the registers. Every port is driven by
+External delays count from the mean clock arrival at the registers, and those of the scan ports in shift from
+the forwarded phase clock ``tclk_phase<g>_out`` at the ``scan_phase_clk[g]`` pin. Every port is driven by
 BUFx4_ASAP7_75t_R and loads 10 fF. The internal budget is the period less the external delay and the setup
 uncertainty.
 
@@ -1317,7 +1318,7 @@ uncertainty.
      - 5.425
    * - ``scan_in``, ``scan_out``
      - shift
-     - ``tclk_phase<g>``
+     - ``tclk_phase<g>_out``
      - 10
      - 4.0
      - 5.925
@@ -1330,8 +1331,10 @@ uncertainty.
 
 The stream ports leave less than 0.72 ns inside the block, so every stream port has its register beside its
 pin. The APB ports keep 4.5 ns in capture
-because the ``pclk`` registers capture on ``tclk_phase2`` and not on ``tclk``. The hold uncertainty is 10 ps on
-every clock. Timing is signed off at SS (0.63 V, 100 C) and at FF for hold, with 5% OCV, in every mode.
+because the ``pclk`` registers capture on ``tclk_phase2`` and not on ``tclk``. The edge on ``scan_phase_clk[g]``
+leaves the block before the registers of group g are clocked, so each ``scan_in`` carries delay cells for its
+hold in shift. In func ``scan_en`` is low and no flop takes its SI input, so ``scan_in`` has no setup check
+there. The hold uncertainty is 10 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) and at FF for hold, with 5% OCV, in every mode.
 
 Internal loops
 ~~~~~~~~~~~~~~

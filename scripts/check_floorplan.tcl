@@ -402,6 +402,78 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr group_count($group) $length
 }
 
+# scan inputs and scan enables
+# In func scan_en is held low and the setup check from scan_in is no path of that mode (the func
+# SDC). That rests on two facts checked here: through buffers and delay cells alone, each scan_in
+# reaches only the SI pin of its chain's first flop, and the SE pin of every scan flop on a chain
+# is driven from scan_en through buffers alone.
+proc buffer_fanout_ends {net} {
+    set nets [list $net]
+    set ends {}
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ends "port [$bterm getName]"
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } else {
+                lappend ends "[$inst getName]/[[$iterm getMTerm] getName] $master"
+            }
+        }
+    }
+    return $ends
+}
+
+proc buffer_source {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+    set ends [buffer_fanout_ends [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {[llength $ends] != 1 || ![regexp {^\S+/SI SDF} [lindex $ends 0]]} {
+        fail "scan_in\[$chain\] reaches [join $ends {, }], not the SI pin of one scan flop alone"
+    }
+}
+set enables_checked 0
+foreach name [dict keys $on_chain] {
+    set inst [$block findInst $name]
+    set source [buffer_source [[$inst findITerm SE] getNet]]
+    if {$source ne "scan_en"} {
+        fail "the SE pin of $name is not driven from scan_en through buffers alone"
+    }
+    incr enables_checked
+}
+puts "scan inputs: each reaches one SI pin alone; scan enables from scan_en: $enables_checked"
+
 # registers at the ports shift in their interface's group
 proc port_registers {bterm} {
     set found {}

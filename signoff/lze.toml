@@ -53,7 +53,8 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.075]
 
-# In func the scan ports are plain ports on clk, held to the input stream's budget.
+# In func the scan ports are plain ports on clk, held to the input stream's budget. The func SDC takes
+# scan_in's setup to the SI pins out, since scan_en is low there, and keeps its hold.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]

@@ -11,6 +11,25 @@ set die [$block getDieArea]
 set keepout_x [expr {[$die xMax] - [dbu 30]}]
 set keepout_y [expr {[$die yMax] - [dbu 30]}]
 
+# connectivity faults of the scan check: a flop's D input moved onto scan_in[0]'s net, and a scan
+# flop's SE pin moved onto test_mode's net
+if {$::env(FAULT_KIND) in {scan_in_load scan_enable}} {
+    set port_net [[$block findBTerm [expr {$::env(FAULT_KIND) eq "scan_in_load" ? "scan_in\[0\]" : "test_mode"}]] getNet]
+    set pin [expr {$::env(FAULT_KIND) eq "scan_in_load" ? "D" : "SE"}]
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+            && [string match u_packer.* [$inst getName]]} {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $port_net
+            puts "fault: [$inst getName]/$pin on [$port_net getName]"
+            break
+        }
+    }
+    write_db $::env(FAULT_OUTPUT)
+    exit 0
+}
+
 set wire [$net getWire]
 if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
