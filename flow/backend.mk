@@ -1,4 +1,4 @@
-CTS_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/cts.tcl constraints/lze_flow.sdc
+CTS_INPUTS := flow/common.tcl flow/backend_reports.tcl flow/cts.tcl flow/scan_hold.tcl constraints/lze_flow.sdc
 GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/clock_balance.tcl flow/route.tcl \
 	flow/route_repair.tcl constraints/lze_flow.sdc
 ROUTE_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/detail.tcl constraints/lze_flow.sdc

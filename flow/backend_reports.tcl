@@ -12,22 +12,56 @@ proc report_corner_slack {label} {
     }
 }
 
-# Worst hold slack of the paths from the scan inputs, which the flow SDC times against each group's
-# forwarded phase clock at its scan_phase_clk pin, in each scene.
-proc report_scan_input_hold {label} {
-    foreach name [sta::scenes] {
-        set worst ""
-        foreach port [get_ports {scan_in[*]}] {
-            set paths [find_timing_paths -path_delay min -from $port -scenes $name -group_path_count 1]
-            foreach path $paths {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < [lindex $worst 0]} {
-                    set worst [list $slack [get_full_name $port] [get_full_name [get_property $path endpoint]]]
+# {port pin}: the SI pin that each scan input reaches through buffers and delay cells, found in the
+# database. Paths are then searched to those pins, since a search from the ports, whose delays count
+# from a reference pin, did not end within ten minutes.
+proc scan_input_loads {} {
+    set block [ord::get_db_block]
+    set found {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set nets [list [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        set pins {}
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } else {
+                    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                    if {[llength $pin] != 1} {
+                        error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                    lappend pins $pin
                 }
             }
         }
+        if {[llength $pins] != 1} {
+            error "scan_in\[$chain\] reaches [llength $pins] pins, not one"
+        }
+        dict set found "scan_in\[$chain\]" [lindex $pins 0]
+    }
+    return $found
+}
+
+# Worst hold slack of the paths from the scan inputs, which the flow SDC times against each group's
+# forwarded phase clock at its scan_phase_clk pin, in each scene.
+proc report_scan_input_hold {label} {
+    set loads [scan_input_loads]
+    foreach name [sta::scenes] {
+        set worst ""
+        foreach path [find_timing_paths -path_delay min -to [dict values $loads] -scenes $name -group_path_count 64 \
+                          -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            }
+        }
         if {$worst eq ""} {
-            error "no hold path from the scan inputs in scene $name"
+            error "no hold path to the scan inputs' loads in scene $name"
         }
         puts "scan input hold $label, $name: worst [format %.1f [lindex $worst 0]] ps, [lindex $worst 1] to [lindex $worst 2]"
     }

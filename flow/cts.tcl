@@ -349,6 +349,8 @@ report_scan_input_hold "after the tree"
 repair_design
 repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 0
 repair_timing -hold -hold_margin 15 -max_buffer_percent 12
+source [file join [file dirname [info script]] scan_hold.tcl]
+repair_scan_input_hold 15 8
 report_hold_buffers
 
 # legalise
