@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements, by working co
 finding below was shown with its failing case, and the plan was fixed as stated without easing a requirement.
 Findings O1 to O5 concern ordinary operation, E1 to E5 limits, errors and mode changes, and B1 to B6 the budgets.
 Cases C1 to C6 came from a later reading of the plan and were handled the same way, and cases S1 to S4 from
-working the spare cell plan of release 1.1 through the same way.
+working the spare cell plan of release 1.1 through the same way. Cases M1 to M6 concern interface revision 2 and
+the metal fix on release 1.1's database, which was not released (the metal fix's record), and cases D1 to D3
+are faults of release 1.1's RTL and constraints, mended in release 1.2's new layout.
 
 Bench runs are named by their plusargs, model cases by their names in ``tests/cases``, model tests by their
 function names in ``model/test_model.py``, and the project's checks by script path. The sign-off checks on a
@@ -266,7 +268,8 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - The held nets are special while the router runs, and the router does not apply corner spacing and cut
        rules between its wires and them. Sign-off's ``routing`` and ``drc`` find such faults between new and
        held wires.
-     - Open. The metal fix needs a check of its new wires against the held ones and a second routing pass.
+     - Not mended, and the metal fix was not released. It would need a check of its new wires against the held
+       ones and a second routing pass.
      - Sign-off's ``routing`` and ``drc``
    * - M4
      - serious
@@ -275,3 +278,30 @@ before the ECO (run record First full pass). The scan shift simulation and the f
      - The fix gives bit 0 the resynthesised netlist's choice in that code (spare_x203_y13), proved equal over
        every input and register value of the bit's cone before routing.
      - Sign-off's ``equiv`` and ``rtl`` checks
+   * - D1
+     - serious
+     - With ``m_axis_tready`` low, block A of 32 beats, then block B's first beat accepted in the next cycle
+       (so it waits in the skid register), then a BIST start: during the run ``STATUS`` read 0x2, since
+       ``engine_busy`` was formed from ``front_idle``, which leaves the skid register out so that BIST can run.
+     - ``engine_busy`` also takes a held first beat, registered beside ``front_idle``. ``front_idle``, which
+       the BIST controller uses, is unchanged.
+     - ``+test=held_beat_bist,blocks_in_handshake``
+   * - D2
+     - serious
+     - A one-beat block accepted in the cycle after a block's last beat waits in the skid register, and
+       ``BLOCKS_IN`` counted it only when its beat was written, about 9,100 cycles later.
+     - A final beat counts at its handshake: when it is written at once, or when a beat with ``s_axis_tlast``
+       enters the skid register, and not again when the held beat is written.
+     - ``+test=held_beat_bist,blocks_in_handshake``
+   * - D3
+     - serious
+     - The scan ports were timed in shift against the mean register arrival of their phase, not against the
+       forwarded ``tclk_phase<g>_out`` at ``scan_phase_clk[g]``, whose edge leaves the block 400 to 480 ps at
+       SS before the group's registers are clocked. A test controller that launches ``scan_in`` from that edge
+       breaks hold at every chain's first flop.
+     - The shift and flow SDCs time the scan ports against the forwarded clocks at their pins, each
+       ``scan_in`` gets hold delay, and ``scan_in`` has no setup check in func, where ``scan_en`` is low. The
+       scan check proves that each ``scan_in`` reaches only its chain's first SI pin and that every SE pin is
+       driven from ``scan_en``.
+     - Sign-off's ``timing`` in shift with the scan entry against the pin; ``scripts/check_floorplan.tcl``
+       and ``make floorplan-faults``

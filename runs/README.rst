@@ -566,7 +566,7 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 0
      - 8,742.2 without taps
-     - ``release_1_2.rst``
+     - ``metal_fix_1_1.rst``
    * - fix-logic
      - ef9ea80, working build on base-1
      - metal fix, sign-off --only frozen,equiv,rtl,structure,crossings: all pass after bit 0's unused-code term
@@ -576,7 +576,7 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - 8,742.2 without taps
-     - ``release_1_2.rst``
+     - ``metal_fix_1_1.rst``
    * - dev-full
      - d7ea0f3, working build on base-1
      - metal fix with branches on the nets' own vias, whole sign-off run: SIGNOFF FAIL (routing, drc, lvs,
@@ -587,7 +587,7 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 7
      - 8,742.2 without taps
-     - ``release_1_2.rst``
+     - ``metal_fix_1_1.rst``
    * - dev-2
      - 3b2070d, working build on base-1
      - metal fix with joins inside the pins, whole sign-off run: SIGNOFF FAIL with 29 checks passing (routing,
@@ -598,4 +598,4 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 0
      - 5
      - 8,742.2 without taps
-     - ``release_1_2.rst``
+     - ``metal_fix_1_1.rst``

@@ -1,11 +1,14 @@
-Release 1.2, metal fix (not yet released)
-==========================================
+Metal fix on release 1.1's database (not released)
+==================================================
 
-Release 1.2 carries interface revision 2 (``ID`` 0x4C5A4502 and ``BIST_STATUS`` bit 18, ``fail``) in metal and
-vias alone on the final database of release 1.1. The RTL changes for it (``rtl/lze_apb.sv``,
-``rtl/lze_apb_engine.sv``, design review case M1). The release build has not been run: the metal fix still
-leaves spacing faults that sign-off's ``routing`` and ``drc`` checks find (below), so no commit is release
-1.2 yet, and release 1.1 stays the newest release. This record gives the state of the working build.
+This work put interface revision 2 (``ID`` 0x4C5A4502 and ``BIST_STATUS`` bit 18, ``fail``) in metal and vias
+alone on the final database of release 1.1. It was not released: the metal fix still left spacing faults that
+sign-off's ``routing`` and ``drc`` checks found (below). Release 1.2 is instead a new layout from the RTL, which
+carries revision 2 and the mends of ``engine_busy``, ``BLOCKS_IN`` and the scan port timing
+(``release_1_2.rst``). The scripts of the metal fix stay in the tree outside the build and CI: ``flow/metal_fix.mk``,
+``flow/metal_fix.py``, ``flow/metal_fix_timing.tcl``, ``flow/gds_checks.mk``, ``flow/base_1_1.digest``,
+``scripts/base/``, ``scripts/checks/gds_layers*`` and ``eco/metal_fix.edits``. They run as ``make signoff`` at
+commit abf1348, where the Makefile includes them. This record gives the state of the working build then.
 
 Base
 ----
