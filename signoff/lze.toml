@@ -148,3 +148,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/id_revision_3.patch"
 fails = "bench"
+
+# faults in the mends of engine_busy and BLOCKS_IN
+[[fault]]
+patch = "tests/faults/busy_without_held_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/blocks_in_when_written.patch"
+fails = "bench"

@@ -9,8 +9,8 @@ Release 1.1 is signed off: one `make signoff` from a fresh clone of commit 98cc5
 (run `clean-6`) built the final database and gave SIGNOFF PASS in the signoff command's whole run, the record and
 the kept views included, and every project check passed (section Releases). The IR load stands on the project's
 estimate, since sign-off's `ir` check cannot take it (section What is closed and what is open).
-Release 1.2, interface revision 2 made in metal alone on release 1.1's layout, is in progress and not signed
-off (section Release 1.2 in progress).
+Release 1.2 is in progress and not signed off (section Release 1.2 in progress). It is a new layout from the
+RTL, with interface revision 2 and the mends of `engine_busy`, `BLOCKS_IN` and the scan port timing.
 
 ![Layout of run clean-6](runs/layout.png)
 
@@ -71,9 +71,16 @@ by sign-off's `rebuilt` check. One `make signoff` from a fresh clone of commit 9
 database, and on it the signoff command's whole run gives SIGNOFF PASS (29 checks passing, the record's 19 items and the six kept views among them), and every project
 check passes. RTL freeze stands at commit a2d0e6d, and release 1.1 changed no RTL. Interface revision 2
 changes `rtl/lze_apb.sv` and `rtl/lze_apb_engine.sv` after freeze (`ID` 0x4C5A4502, `BIST_STATUS` bit 18 the
-OR of the fail flags, design review case M1), for release 1.2.
+OR of the fail flags, design review case M1), and the mends of cases D1 and D2 change `rtl/lze_ingest.sv`,
+`rtl/lze_front.sv`, `rtl/lze.sv`, `rtl/lze_apb.sv` and `rtl/lze_apb_engine.sv`, for release 1.2.
 
-Open:
+Open for release 1.1:
+
+- Three faults of release 1.1, mended for release 1.2: `engine_busy` reads 0 while a first beat waits in the
+  skid register through a BIST run (case D1); `BLOCKS_IN` counts a one-beat block taken in the skid cycle only
+  when its beat is written (case D2); the scan ports were timed in shift against the mean register arrival, not
+  against `scan_phase_clk`, so hold at every chain's first flop was never checked against a controller that
+  launches `scan_in` from that pin's edge (case D3).
 
 - The IR load, which sign-off's `ir` check cannot take (below). It is the only row in `signoff/pending`.
 - Sign-off's `structure` check does not name the spare cells. It has no finding for them, since their outputs
@@ -93,29 +100,28 @@ that load.
 
 ### Release 1.2 in progress
 
-Release 1.2 is to carry interface revision 2 in metal and vias alone on release 1.1's final database, with
-every cell, place and fill of 1.1 kept. `make signoff` now takes that path: it rebuilds 1.1's final database
-from commit 98cc55b and stops unless its final DEF equals 1.1's (`scripts/base/rebuild`), synthesises the
-current RTL for sign-off's `equiv`, applies the metal fix (`flow/metal_fix.py`, `eco/metal_fix.edits`), times
-its changed paths, writes the views, runs sign-off with `[frozen]` and the project's checks, the GDS layer
-check against 1.1 among them. The full flow from the RTL, which CI runs to placement, is no longer the release
-path. The record of the work is `runs/release_1_2.rst`.
+Release 1.2 is the full flow from the RTL, laid out anew, since its changes need new logic and delay that the
+spare cells of release 1.1 could not give without a change of placement. `make signoff` again builds every stage
+from the RTL, as CI does to placement, and sign-off has no `[frozen]` table. The record of the work is
+`runs/release_1_2.rst`. It carries:
 
-Closed on the working build (runs `base-1`, `dev-2`): the base rebuilt byte for byte; the RTL, bench (identity
-and fail-bit checks, three fault patches in sign-off's `faults` and in CI) and BIST netlist test for revision
-2; 28 spare cells wired by 86 edits with 0 router violations; sign-off's `frozen` (0 cells added, removed,
-resized or moved; M1 to M3 and V1 and V2 changed, V3 and up held), `equiv`, `rtl`, `lvs` and `bench`; the
-changed paths met in every mode and corner (worst setup +354.7 ps, func at SS); only M1, V1, M2, V2 and M3 differ
-from 1.1's GDS; the LEF, pin order and spare list equal to the kept views.
+- interface revision 2 (`ID` 0x4C5A4502, `BIST_STATUS` bit 18 `fail`, design review case M1), RTL changed after
+  freeze for that interface change;
+- `engine_busy` high while a first beat waits in the skid register, also through a BIST run (case D1), and
+  `BLOCKS_IN` counting a final beat at its handshake (case D2), RTL changed for these two faults, with bench
+  runs `held_beat_bist` and `blocks_in_handshake` that fail before the mend and pass after it;
+- the scan ports of group g timed in shift against `tclk_phase<g>_out` at the `scan_phase_clk[g]` pin, with the
+  locked limits' scan entry `against = "pin"` (case D3): each scan input gets delay cells for hold in shift, and
+  its setup to the SI pins is no path of func, where `scan_en` is low, with the scan check proving the structure
+  that this exception rests on.
 
-Open, so no commit is release 1.2 yet:
+The metal fix of interface revision 2 on release 1.1's database was not released, since sign-off's `routing` and
+`drc` still found corner spacing between its new and held wires (`runs/metal_fix_1_1.rst`). Its scripts stay in
+the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `flow/metal_fix_timing.tcl`,
+`flow/gds_checks.mk`, `flow/base_1_1.digest`, `scripts/base/`, `scripts/checks/gds_layers*`,
+`eco/metal_fix.edits`), and they run as `make signoff` at commit abf1348.
 
-- Corner spacing between the fix's new wires and the held wires: sign-off's `routing` (4 on M2, 9 on M3) and
-  `drc` (M2.S.6 2, M3.S.6 3) fail on run `dev-2`, listed in `signoff/pending`. The router does not apply those
-  rules against nets held as special wiring (design review case M6).
-- Four branches meet their nets only through a cell pin, without the M1 join (`runs/release_1_2.rst`).
-- The release build itself (`make signoff` from a clean clone, `--record`, `--release`) has not been run.
-- The IR load's 'tool:' row still gives run clean-4's figures, to be renewed by the release run.
+Open for release 1.2: STATE
 
 ## Releases
 
@@ -177,11 +183,7 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make keep-views    # copy the LEF, Liberty models, pin order and spare list into views/
     make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
     make layout-picture LAYOUT_RUN=NAME   # runs/layout.png from the final DEF
-    make base          # release 1.1's final database rebuilt from commit 98cc55b in build/base, checked against its DEF digest
-    make metal-fix     # the metal fix of eco/metal_fix.edits on that database, with its GDS
-    make metal-fix-timing     # setup, hold, slew and capacitance of the fix's changed paths, every mode and corner
-    make gds-layers gds-layers-faults   # the fix's GDS against 1.1's, layer by layer, and the check on bad copies
-    make signoff       # from a clean checkout: base, fix, views, signoff's whole run with [frozen], the project's checks
+    make signoff       # from a clean checkout: every stage, the views, signoff's whole run, the project's checks
 
 `BUILD=build/NAME` moves a flow run to another folder. Every stage reruns when the content of its inputs
 changes. `build` may be a link to a cache folder.
