@@ -599,3 +599,36 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 5
      - 8,742.2 without taps
      - ``metal_fix_1_1.rst``
+   * - dev-1
+     - 8158080 and the working tree's RTL mends, working build
+     - full flow from synthesis with the scan ports against their forwarded clocks, stopped in the ECO: scan-in
+       hold -489.4 ps (SS) after the tree, -466.4 ps after the stage's repair
+     - -8.8 (clock tree, flow SDC)
+     - 
+     - -528.5 (global route, scan-in)
+     - 0
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - dev-2
+     - 1b7125e, working build
+     - func's setup check from scan_in taken out, stopped at global route: scan-in hold -307.7 ps after the
+       clock tree stage's repair
+     - -8.8 (clock tree, flow SDC)
+     - 
+     - -307.7 (clock tree, scan-in)
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - dev-3
+     - d88a8a9, working build, from the clock tree on
+     - delay cells on the scan inputs: 68 HB4xp67, scan-in hold +137.8 ps (SS) and +22.8 ps (FF) after the
+       clock tree stage
+     - -28.4 (global route repair, flow SDC)
+     - 
+     - -20.9 (global route repair, FF, flow SDC)
+     - 0
+     - 
+     - 
+     - ``release_1_2.rst``

@@ -86,3 +86,29 @@ pin moved onto ``test_mode``.
 Even without the func check, the flow's hold repair stopped at -307.7 ps (run ``dev-2``). The clock tree stage
 now puts HB4xp67 delay cells ahead of each scan input's SI pin (``flow/scan_hold.tcl``): one a round on every
 input short of the 15 ps margin, and then as many as its measured delay needs.
+
+On run ``dev-3`` the clock tree stage gave::
+
+    scan input hold after the tree, slow: worst -489.4 ps, scan_in[2] to u_front.u_ingest.skid_data[103]$_DFFE_PP_/SI
+    scan input hold after the tree, fast: worst -276.4 ps, scan_in[2] to u_front.u_ingest.skid_data[103]$_DFFE_PP_/SI
+    scan input hold round 1: 16 inputs short of 15 ps, worst -323.7 ps, 16 delay cells put on
+    scan input hold round 2: 16 inputs short of 15 ps, worst -244.9 ps, 48 delay cells put on
+    scan input hold round 3: 4 inputs short of 15 ps, worst -10.2 ps, 4 delay cells put on
+    scan input hold: 68 delay cells
+    scan input hold after repair, slow: worst 137.8 ps, scan_in[5] to u_front.u_match.search_position[12]$_SDFFE_PP0P_/SI
+    scan input hold after repair, fast: worst 22.8 ps, scan_in[5] to u_front.u_match.search_position[12]$_SDFFE_PP0P_/SI
+
+These are the flow's figures, with both corners in one session. Sign-off times each mode and corner in a session
+of its own.
+
+Runs
+----
+
+``dev-1``, ``dev-2`` and ``dev-3`` ran ``make -j2 signoff THREADS=12`` in the working checkout, each from the
+stage whose inputs had changed:
+
+- ``dev-1``: the RTL mends and the corrected shift and flow SDCs, from synthesis to the ECO, stopped there. The
+  clock tree stage left the scan-in hold at -466.4 ps (SS) after repair, global route at -528.5 ps.
+- ``dev-2``: with func's setup check from ``scan_in`` taken out, from synthesis to global route, stopped there.
+  The clock tree stage's repair left -307.7 ps.
+- ``dev-3``: with the delay cells, from the clock tree on.
