@@ -121,7 +121,16 @@ the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `fl
 `flow/gds_checks.mk`, `flow/base_1_1.digest`, `scripts/base/`, `scripts/checks/gds_layers*`,
 `eco/metal_fix.edits`), and they run as `make signoff` at commit abf1348.
 
-Open for release 1.2: STATE
+Open for release 1.2, so no commit is release 1.2 yet:
+
+- The layout of the working build (runs `dev-1` to `dev-3`, `runs/release_1_2.rst`) reached the clock tree with
+  every scan input meeting hold in both corners of the flow; the rest of that run, its views and the signoff
+  command's whole run on it have not been read yet.
+- The views in `views/` are still release 1.1's. They are to be renewed from the new layout, and
+  `runs/signoff.csv` with `--record` where figures moved.
+- The release build itself (`make signoff` from a clean clone of one commit, then `--release`) and the README
+  release row and targets table from it.
+- The IR load's 'tool:' row still gives run clean-4's figures, to be renewed by the release run.
 
 ## Releases
 
