@@ -112,3 +112,16 @@ stage whose inputs had changed:
 - ``dev-2``: with func's setup check from ``scan_in`` taken out, from synthesis to global route, stopped there.
   The clock tree stage's repair left -307.7 ps.
 - ``dev-3``: with the delay cells, from the clock tree on.
+
+The ECO of ``dev-3`` (one mode and corner a session, placement parasitics of its own repairs on the extracted
+wires), before and after its repairs, in ps (setup WNS, hold WNS)::
+
+    before:   func SS -93.3 / -21.4, FF +395.8 / -17.8;  shift SS +1,140.0 / +12.6, FF +1,153.1 / -16.5;
+              capture SS +346.7 / -31.6, FF +920.7 / -54.4
+    repaired: func SS +10.4 / +41.3, FF +337.1 / +15.0;  shift SS +1,044.2 / +41.3, FF +1,104.6 / +15.0;
+              capture SS +346.7 / +26.8, FF +920.7 / +1.3
+
+The func setup miss before the ECO lay on the probability store's read (``u_coder.u_store.probability[6]``,
+-93.3 ps), as in earlier runs. Shift hold at SS met before the ECO (+12.6 ps), with the delay cells of the clock
+tree stage in place. These are the ECO's own estimates; its routing, the post-route repair, the views and the
+signoff command's run on the result had not ended when this record was written.
