@@ -125,3 +125,8 @@ The func setup miss before the ECO lay on the probability store's read (``u_code
 -93.3 ps), as in earlier runs. Shift hold at SS met before the ECO (+12.6 ps), with the delay cells of the clock
 tree stage in place. These are the ECO's own estimates; its routing, the post-route repair, the views and the
 signoff command's run on the result had not ended when this record was written.
+
+The ECO's detailed routing of ``dev-3`` ended with ``router violations: 4960`` (release 1.0's ECO router ended
+at 316, release 1.1's post-route repair then at 0). Why it left so many, and whether the post-route repair,
+which routes the reported nets again, clears them, was not read: the post-route repair was still running when
+this record was written.

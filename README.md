@@ -126,8 +126,8 @@ Open for release 1.2, so no commit is release 1.2 yet:
 - The layout of the working build (runs `dev-1` to `dev-3`, `runs/release_1_2.rst`) has every scan input
   meeting hold after the clock tree stage, detailed routing with 0 router violations, and the ECO's own
   estimates after repair met in every mode and corner (func setup +10.4 ps at SS, hold +1.3 ps or more). The
-  ECO's routing, the post-route repair, the views and the signoff command's whole run on that layout had not
-  ended.
+  ECO's router then left 4,960 violations, against 316 in release 1.0's ECO, and the cause has not been read.
+  The post-route repair, the views and the signoff command's whole run on that layout had not ended.
 - The views in `views/` are still release 1.1's. They are to be renewed from the new layout, and
   `runs/signoff.csv` with `--record` where figures moved.
 - The release build itself (`make signoff` from a clean clone of one commit, then `--release`) and the README
