@@ -3,7 +3,7 @@ GLOBAL_ROUTE_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl
 	flow/route_repair.tcl constraints/lze_flow.sdc
 ROUTE_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/detail.tcl constraints/lze_flow.sdc
 FINISH_INPUTS := flow/common.tcl flow/finish.tcl flow/backend.mk
-ECO_INPUTS := flow/common.tcl flow/routing.tcl flow/backend_reports.tcl flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl \
+ECO_INPUTS := flow/common.tcl flow/routing.tcl flow/route_attempt.tcl flow/route_sessions.tcl flow/backend_reports.tcl flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl \
 	constraints/lze_func.sdc constraints/lze_shift.sdc constraints/lze_capture.sdc
 
 INPUTS_cts = $(CTS_INPUTS)
@@ -63,7 +63,7 @@ $(BUILD)/final.odb: $(BUILD)/finish.inputs $(BUILD)/route.odb
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/final.odb
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; false)
-	@grep -E '^(eco timing|hold buffers|touched|non-default|router violations)' $(BUILD)/eco.log
+	@grep -E '^(eco timing|hold buffers|touched|non-default|router)' $(BUILD)/eco.log
 	$(call stream,$(BUILD)/final/lze.def,$(BUILD)/final/lze.gds,$(BUILD)/eco_stream.log)
 	cp $(BUILD)/final/lze.gds $(BUILD)/eco.gds
 

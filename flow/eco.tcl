@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] route_sessions.tcl]
 source [file join [file dirname [info script]] backend_reports.tcl]
 
 set threads [ord::thread_count]
@@ -253,82 +254,15 @@ puts "non-default rules taken off: $ruled nets"
 # Every net is routed globally again, since the repairs ran in sessions before this one, where an
 # incremental global route tracks only the nets that change in its own session. Incrementally,
 # 299 nets that the repairs had made, whose cells stayed in place, got no guides, and the router
-# left them without a wire and reported no violation.
-global_route -congestion_report_file [file join $build_dir eco_congestion.rpt]
-
-# The router can stop with DRT-1231 on a pin beside the edits whose net was not touched (the SI pin
-# of u_packer.m_axis_tdata[61] in run eco-3). The wires of each such pin's net then go as well,
-# and the router starts again.
-set drc_report [file join $build_dir eco_drc.rpt]
-set released {}
-for {set attempt 1} {1} {incr attempt} {
-    set router_log ""
-    set route_command [list detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1]
-    if {![catch {tee -variable router_log $route_command} message]} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-    if {[llength $pins] == 0 || $attempt == 4} {
-        error "detailed route: $message"
-    }
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed route: $message on $pin, which has no net"
-        }
-        if {$pin in $released} {
-            error "detailed route: $message again on $pin after its wires went"
-        }
-        lappend released $pin
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "router restarts without the wires of [[$iterm getNet] getName] ($pin)"
-    }
-}
-# The count is the router's own, from its last pass. A missing count stops the stage, since the
-# report file alone cannot tell a clean route from one that wrote no report.
-set counts [regexp -all -inline {Number of violations = ([0-9]+)} $router_log]
-if {[llength $counts] == 0} {
-    error "detailed route: no violation count in the router's messages"
-}
-puts "router violations: [lindex $counts end]"
-
-# nets without wires
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend open_nets [$net getName]
-    }
-}
-if {[llength $open_nets]} {
-    error "detailed route: [llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
-}
-
-# fill
-set fillers {}
-foreach flavour $flavours {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# The database is written before extraction, which drops the router's patches.
-save_stage eco
-file mkdir [file join $build_dir final]
-write_db [file join $build_dir final lze.odb]
-write_def [file join $build_dir final lze.def]
+# left them without a wire and reported no violation. Each routing attempt (route_in_sessions in
+# flow/route_sessions.tcl) routes globally and in detail, fills, writes this stage's database and the
+# final one, and extracts them. The router can stop with DRT-1231 on a pin beside the edits whose
+# net was not touched (the SI pin of u_packer.m_axis_tdata[61] in run eco-3, the SE pin of
+# u_front.u_match.u_lookahead.g_slot[17].data[86] in run dev-3); the wires of each such pin's net
+# then go as well, and a new session starts.
+set spef_after [file join $build_dir eco_after.spef]
+route_in_sessions eco $spef_after
 
 # reports
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef_after [file join $build_dir eco_after.spef]
-write_spef $spef_after
 report_modes after [file join $build_dir eco.odb] $spef_after 0
 print_timing
-report_design_area
-report_cell_usage

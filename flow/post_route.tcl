@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] route_sessions.tcl]
 source [file join [file dirname [info script]] backend_reports.tcl]
 
 load_stage eco {slow fast}
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 # The ECO's router left 316 violations and two open nets at one cell's pins, and 17 pins over the
 # slew limit at SS (runs clean-4 and signoff-4). This stage repairs slew and setup on the extracted
 # wires of the ECO's database and routes again the nets that it touches and every net that the
-# ECO's router reported, in one session, so that an incremental global route follows every change.
+# ECO's router reported.
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build_dir eco_after.spef]
 }
@@ -61,7 +62,6 @@ foreach net [$block getNets] {
 
 # slew
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup
@@ -127,73 +127,13 @@ dict for {name net} $touched {
 puts "touched nets: [dict size $touched], wires destroyed: $destroyed"
 
 # route
-global_route -end_incremental -congestion_report_file [file join $build_dir post_route_congestion.rpt]
-set drc_report [file join $build_dir post_route_drc.rpt]
-set released {}
-for {set attempt 1} {1} {incr attempt} {
-    set router_log ""
-    set route_command [list detailed_route -output_drc $drc_report -droute_end_iter $router_iterations -verbose 1]
-    if {![catch {tee -variable router_log $route_command} message]} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
-    if {[llength $pins] == 0 || $attempt == 4} {
-        error "detailed route: $message"
-    }
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed route: $message on $pin, which has no net"
-        }
-        if {$pin in $released} {
-            error "detailed route: $message again on $pin after its wires went"
-        }
-        lappend released $pin
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "router restarts without the wires of [[$iterm getNet] getName] ($pin)"
-    }
-}
-set counts [regexp -all -inline {Number of violations = ([0-9]+)} $router_log]
-if {[llength $counts] == 0} {
-    error "detailed route: no violation count in the router's messages"
-}
-puts "router violations: [lindex $counts end]"
-
-# nets without wires
-set open_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend open_nets [$net getName]
-    }
-}
-if {[llength $open_nets]} {
-    error "detailed route: [llength $open_nets] nets have no wire, such as [lrange $open_nets 0 4]"
-}
-
-# fill
-set fillers {}
-foreach flavour $flavours {
-    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# The database is written before extraction, which drops the router's patches.
-save_stage post_route
-write_db [file join $build_dir final lze.odb]
-write_def [file join $build_dir final lze.def]
+# Each routing attempt (route_in_sessions in flow/route_sessions.tcl) routes every net globally and in
+# detail, fills, writes this stage's database and the final one, and extracts them. Its netlist
+# is this session's with fill cells, so the parasitics that it writes are read here.
+set spef_after [file join $build_dir post_route.spef]
+route_in_sessions post_route $spef_after
 
 # reports
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-set spef_after [file join $build_dir post_route.spef]
-write_spef $spef_after
 foreach corner {slow fast} {
     read_spef -corner $corner $spef_after
 }
