@@ -11,6 +11,6 @@ post-route: $(BUILD)/post_route.odb
 
 $(BUILD)/post_route.odb: $(BUILD)/post_route.inputs $(BUILD)/eco.odb
 	$(OPENROAD) flow/post_route.tcl > $(BUILD)/post_route.log 2>&1 || (tail -20 $(BUILD)/post_route.log; false)
-	@grep -E '^(slack|touched|nets in|router)' $(BUILD)/post_route.log
+	@grep -E '^(slack|touched|nets in|router|after the post-route)' $(BUILD)/post_route.log
 	$(call stream,$(BUILD)/final/lze.def,$(BUILD)/final/lze.gds,$(BUILD)/post_route_stream.log)
 	cp $(BUILD)/final/lze.gds $(BUILD)/post_route.gds

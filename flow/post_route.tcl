@@ -12,7 +12,7 @@ set_routing_resources
 set block [ord::get_db_block]
 
 # The ECO's router left 316 violations and two open nets at one cell's pins, and 17 pins over the
-# slew limit at SS (runs clean-4 and signoff-4). This stage repairs slew and setup on the extracted
+# slew limit at SS (runs clean-4 and signoff-4). This stage repairs slew, setup and hold on the extracted
 # wires of the ECO's database and routes again the nets that it touches and every net that the
 # ECO's router reported.
 foreach corner {slow fast} {
@@ -72,6 +72,17 @@ repair_design -slew_margin 20 -cap_margin 20
 report_corner_slack "before the setup repair"
 repair_timing -setup -sequence "sizeup,swap,vt_swap,buffer" -setup_margin 10 -skip_buffer_removal
 report_corner_slack "after the setup repair, estimated"
+
+# hold
+# The ECO's estimates can miss a clock wire that its router lays long. In run dev-4 the trunk of
+# u_coder.u_store.u_literal_gate's group2 clock, which also feeds two split leaf copies 43 to
+# 51 um east of it, went from 9.0 to 55.8 fF of extracted capacitance, its branch to clkbuf_3_6_0
+# arrived 72 ps later than the ECO had estimated, and hold at FF read -50.0 ps on SI pins of
+# literal0_write_data. Hold is therefore repaired here on the extracted wires too, with the ECO's
+# 15 ps margin and its delay cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 12
+report_corner_slack "after the hold repair, estimated"
 
 # legalise
 # Cells that kept their master and place are locked, so that only new and resized cells move.
@@ -138,4 +149,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef_after
 }
 report_corner_slack "after the post-route repair"
-report_check_types -max_slew -max_capacitance -violators
+
+# In run dev-4, report_check_types -violators stopped the stage here with 'invalid command name
+# "wire"', after its slew table, so only the counts are reported.
+puts "after the post-route repair: [sta::max_slew_violation_count] pins over the slew limit,\
+    [sta::max_capacitance_violation_count] over the capacitance limit"
