@@ -632,3 +632,25 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``release_1_2.rst``
+   * - dev-4
+     - 4f6a258 and a8b43fd, working build, ECO and post-route repair on dev-3's final database
+     - each routing attempt in its own session: the ECO's router ended at 0 violations after two DRT-1231
+       stops; post-route hold repair on extracted wires (57 hold buffers, FF hold -50.0 to +12.6 ps)
+     - 0.0 (post-route repair, flow SDC)
+     - 0.0
+     - +12.6 (post-route repair, FF, flow SDC)
+     - 
+     - 0 (router)
+     - 
+     - ``release_1_2.rst``
+   * - signoff-d4
+     - a8b43fd, database of dev-4
+     - whole sign-off run with --record: SIGNOFF FAIL, electrical (17 scan enable pins at up to 0.49 ns) and
+       clocks (12 clock pins at up to 136.6 ps at TT); the written record was not kept
+     - +1.9
+     - 0.0
+     - +12.6
+     - 
+     - 0
+     - 8,910.3 without taps
+     - ``release_1_2.rst``

@@ -127,6 +127,67 @@ tree stage in place. These are the ECO's own estimates; its routing, the post-ro
 signoff command's run on the result had not ended when this record was written.
 
 The ECO's detailed routing of ``dev-3`` ended with ``router violations: 4960`` (release 1.0's ECO router ended
-at 316, release 1.1's post-route repair then at 0). Why it left so many, and whether the post-route repair,
-which routes the reported nets again, clears them, was not read: the post-route repair was still running when
-this record was written.
+at 316, release 1.1's post-route repair then at 0). Its log shows the cause. The first attempt stopped with
+DRT-1231 on one pin, and the stage started the router again in the same session without that pin's net's wires::
+
+    Completing 60% with 4960 violations.
+    [ERROR DRT-1231] Pin u_front.u_match.u_lookahead.g_slot\[17\].data\[86\]$_DFF_P_/SE does not have access point
+    router restarts without the wires of net5250 (u_front.u_match.u_lookahead.g_slot\[17\].data\[86\]$_DFF_P_/SE)
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 4960 violations.
+
+The second attempt began at the first one's 4,960 violations before it had routed anything, fell from 14,765
+after its first pass to 4,960 after its sixth, and then stayed at exactly 4,960 for 18 passes, so it carried the
+stopped attempt's markers. The first marker of its report, a short on M2 between ``_12158_`` and ``net8731`` at
+(3.703, 104.436), lies where the written DEF has no wire of ``net8731``; no other marker was read. Each routing
+attempt of the ECO and of the post-route repair now runs in a session of its own (``flow/route_attempt.tcl``,
+called by ``route_in_sessions`` in ``flow/route_sessions.tcl``). The stage writes its placed database, and after
+DRT-1231 takes the wires of that pin's net off and writes it again for a new session.
+
+Run dev-4
+---------
+
+``dev-4`` ran the ECO and the post-route repair of commits 4f6a258 and a8b43fd on the final database of
+``dev-3`` (``make post-route THREADS=12``, the stages before the ECO unchanged), then the views and a whole
+sign-off run with ``--record`` (``signoff-d4``). The ECO's repairs gave the same figures as in ``dev-3``. Its
+router needed three sessions: the first stopped with DRT-1231 on the SE pin of
+``u_front.u_match.u_lookahead.g_slot[17].data[86]``, the second on the SE pin of ``g_slot[7].data[50]``, and the
+third ended with ``router violations: 0``.
+
+On the routed and extracted database the ECO's own report then read, in ps (setup WNS, hold WNS, and pins over
+the slew limit)::
+
+    after:    func SS -82.4 / -13.2 (91), FF +345.3 / -50.0 (29);  shift SS +1,042.3 / +44.0, FF +1,103.9 / +10.9;
+              capture SS +347.8 / -13.2, FF +921.2 / -50.0;  12 register clock pins over 60 ps at TT
+
+The hold misses at FF were on SI pins of ``u_coder.u_store.literal0_write_data``. Their capture clock came 72 ps
+later than the ECO had estimated, through ``clkbuf_3_6_0_u_coder.u_store.u_literal_gate.u_icg_group2_clock``. The
+trunk that drives it also feeds two copies that the ECO's clock pass had placed 43 and 51 um east of it
+(``clock_split_1``, ``clock_split_2``), and its extracted capacitance went from 9.0 fF before the ECO to 55.8 fF.
+The ECO's estimate keeps a trunk's extracted values and leaves out the branch to a copy, which is short only when
+the copy stands near the trunk. The post-route repair now also repairs hold on the extracted wires. Its log::
+
+    slack before the setup repair, fast: setup WNS 0.0 ps TNS 0.0 ps, hold WNS -50.0 ps TNS -397.2 ps
+    [INFO RSZ-0032] Inserted 57 hold buffers.
+    slack after the post-route repair, slow: setup WNS 0.0 ps TNS 0.0 ps, hold WNS 28.2 ps TNS 0.0 ps
+    slack after the post-route repair, fast: setup WNS 0.0 ps TNS 0.0 ps, hold WNS 12.6 ps TNS 0.0 ps
+    after the post-route repair: 17 pins over the slew limit, 0 over the capacitance limit
+
+``signoff-d4`` on that database::
+
+    FAIL  electrical   10 of 19 items passed, 759 s
+            fail slew/func/SS: 17 pins over; worst u_coder.u_store.u_literal_gate.u_icg/SE 0.4847 ns (at most 0.32), ...
+    FAIL  clocks       27 of 30 items passed, 1240 s
+            fail slew/func/TT: 136.62 ps (at most 60), u_coder.u_store.literal0_write_data[124]$_SDFFCE_PP0P_/CLK; 12 of 8202 pins over
+    SIGNOFF FAIL lze (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, record
+
+Every other check passed, ``slack`` (54 items), ``rebuilt``, ``drc``, ``lvs``, ``routing`` and ``faults`` among
+them. Its figures: setup +1.9 ps, hold +12.6 ps, 8,910.3 um2 of cells, 44.37 mW, 740,000 um of wire. The figures
+that ``--record`` wrote were not kept, since the run failed.
+
+The slew misses are on ``net5155``, a scan enable net of 57 pins driven by ``wire5171`` (BUFx24) at
+(183.7, 70.2) um, whose two ICG SE pins stand at x = 246.2 um, 63 um east of the driver and of its other loads.
+They were 507.8 ps before the post-route repair, whose ``repair_design`` left them. Its log warns ``EST-0027 no
+estimated parasitics. Using wire load models``, which suggests that it judged that net without its routed wire. The worst
+clock slew miss is at a ``literal0_write_data`` register of the coder's store, and the leaf nets of the 12 pins
+were not read. Neither miss has been repaired yet, and no release build has run.

@@ -123,16 +123,23 @@ the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `fl
 
 Open for release 1.2, so no commit is release 1.2 yet:
 
-- The layout of the working build (runs `dev-1` to `dev-3`, `runs/release_1_2.rst`) has every scan input
-  meeting hold after the clock tree stage, detailed routing with 0 router violations, and the ECO's own
-  estimates after repair met in every mode and corner (func setup +10.4 ps at SS, hold +1.3 ps or more). The
-  ECO's router then left 4,960 violations, against 316 in release 1.0's ECO, and the cause has not been read.
-  The post-route repair, the views and the signoff command's whole run on that layout had not ended.
+- The layout of the working build (runs `dev-1` to `dev-4`, `runs/release_1_2.rst`) has every scan input
+  meeting hold after the clock tree stage and 0 router violations after detailed routing, the ECO and the
+  post-route repair. Each routing attempt of the ECO and the post-route repair now runs in a session of its own,
+  since the ECO's router of `dev-3`, started again in the session that DRT-1231 had stopped, kept that attempt's
+  4,960 markers. The post-route repair now also repairs hold on the extracted wires, which took FF hold from
+  -50.0 to +12.6 ps in `dev-4`.
+- The signoff command's whole run on `dev-4` (`signoff-d4`) fails two checks, and passes every other, slack
+  included (setup +1.9 ps, hold +12.6 ps). `electrical`: 17 pins of the scan enable net `net5155` and its
+  branches over the 0.32 ns slew limit, up to 0.49 ns at two ICG SE pins 63 um from their driver, which the
+  post-route repair's `repair_design` left. `clocks`: 12 register clock pins over 60 ps at TT, up to 136.6 ps in
+  the coder's store, after the ECO's router. Neither is repaired yet.
 - The views in `views/` are still release 1.1's. They are to be renewed from the new layout, and
-  `runs/signoff.csv` with `--record` where figures moved.
+  `runs/signoff.csv` with `--record`, once a layout passes.
 - The release build itself (`make signoff` from a clean clone of one commit, then `--release`) and the README
   release row and targets table from it.
-- The IR load's 'tool:' row still gives run clean-4's figures, to be renewed by the release run.
+- The IR load's 'tool:' row still gives run clean-4's figures, to be renewed by the release run. Signoff 1.6d,
+  read again for this release, still has no setting for that load.
 
 ## Releases
 
