@@ -219,6 +219,30 @@ def case_nice_length_order(rng):
     result = [search for search in searches if search.position == 1473][0]
     expect(result.match_length == 0 and result.candidates == 0, "chain skipped")
     blocks.append(bytes(block))
+
+    # rep0 of exactly 64 bytes, the nice length, ends the search ahead of a 194-byte chain candidate that
+    # the walk meets first
+    size = 2048
+    tail = rng.randbytes(337)
+    extra = rng.randbytes(130)
+    block = bytearray(rng.randbytes(size))
+    plant(block, 400, tail)
+    block[737] = extra[0] ^ 0x5A
+    plant(block, 1000, tail[273:] + extra)
+    plant(block, 1200, tail + extra)
+    block[1667] = block[1194] ^ 0xA5
+    searches = []
+    tokens = model.select_tokens(bytes(block), searches)
+    token = token_at(tokens, 1200)
+    expect(token.kind == model.MATCH and (token.length, token.distance) == (273, 800), "capped match")
+    token = token_at(tokens, 1473)
+    expect(token.kind == model.REP and (token.length, token.rep_index) == (64, 0), "rep exit at the nice length")
+    result = [search for search in searches if search.position == 1473][0]
+    expect(result.match_length == 0 and result.candidates == 0, "chain skipped")
+    # with no rep to end it, the walk at 1473 ends at the 194-byte candidate at 1000, before rep0's source at 673
+    unended = model.search(bytes(block), model.chain_links(bytes(block)), 1473, (size, size, size, size))
+    expect((unended.match_length, unended.match_distance) == (194, 473), "long candidate first")
+    blocks.append(bytes(block))
     return blocks
 
 

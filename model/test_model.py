@@ -177,6 +177,12 @@ def test_nice_length_first_candidate_wins():
     assert make_cases.token_at(tokens, 1473).kind == model.REP
     result = [search for search in searches if search.position == 1473][0]
     assert (result.rep_length, result.match_length, result.candidates) == (70, 0, 0)
+    searches = []
+    tokens = model.select_tokens(blocks[3], searches)
+    token = make_cases.token_at(tokens, 1473)
+    assert (token.kind, token.length, token.rep_index) == (model.REP, 64, 0)
+    result = [search for search in searches if search.position == 1473][0]
+    assert (result.rep_length, result.match_length, result.candidates) == (64, 0, 0)
 
 
 def test_chain_depth_is_eight():

@@ -157,3 +157,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/blocks_in_when_written.patch"
 fails = "bench"
+
+# a rep of exactly the nice length ends the search (case nice_length_order, fourth block)
+[[fault]]
+patch = "tests/faults/rep_nice_length_strict.patch"
+fails = "bench"
