@@ -4,26 +4,33 @@ source [file join [file dirname [info script]] route_sessions.tcl]
 source [file join [file dirname [info script]] backend_reports.tcl]
 source [file join [file dirname [info script]] far_loads.tcl]
 
-# The stage runs in three rounds, each a session of this script (LZE_POST_ROUTE_ROUND): the first on
+# The stage runs in four rounds, each a session of this script (LZE_POST_ROUTE_ROUND): the first on
 # the ECO's routed database and extracted wires, each later one on the one before. A round judges the
 # nets that it changes by their old wire or none, so the next round repairs what its routing left,
-# such as hold at clock sinks that the split moved behind a new buffer. In run clean-8 the second
-# round's routing left setup at -4.3 ps at SS (u_mbist.bist_background[0] to
-# u_literal1.u_bist.bist_fail, sign-off -4.26 ps), where its repair had estimated 0.0 ps, and the
-# third round's routing left -0.4 ps. A fourth round, whose repair only swapped pins on 2 cells,
-# left -11.6 ps once those nets were routed again, so the stage stops at three.
+# such as hold at clock sinks that the split moved behind a new buffer. Rounds 1 to 3 split loads
+# across a macro and repair slew, setup and hold. Their routing still moves setup by some
+# picoseconds each time: in run clean-8 the second round's routing left -4.3 ps at SS
+# (u_mbist.bist_background[0] to u_literal1.u_bist.bist_fail, sign-off -4.26 ps), where its repair had
+# estimated 0.0 ps, and the third left -0.4 ps. Round 4 therefore only swaps threshold voltage
+# flavours for setup. A swap keeps the cell's footprint, place and pins, so the round adds no cell,
+# moves none and destroys the wires of no net but those in the last router's report. Its routing
+# session still runs, as in every round: with the final database written in the session of the swaps,
+# sign-off's parasitics check found the nets of the swapped cells partial (run signoff-vt2). Three
+# such swaps met the path above on a routed database (run vt-1).
 set round [expr {[info exists ::env(LZE_POST_ROUTE_ROUND)] ? $::env(LZE_POST_ROUTE_ROUND) : 1}]
 if {$round == 1} {
     set input_stage eco
-} elseif {$round == 2 || $round == 3} {
+} elseif {$round in {2 3 4}} {
     set input_stage post_route
 } else {
-    error "LZE_POST_ROUTE_ROUND is $round, not 1, 2 or 3"
+    error "LZE_POST_ROUTE_ROUND is $round, not 1, 2, 3 or 4"
 }
+set flavour_round [expr {$round == 4}]
 puts "post-route repair, round $round, on $input_stage.odb"
 load_stage $input_stage {slow fast}
 set ::clock_tree_built 1
 read_sdc [file join $project_root constraints lze_flow.sdc]
+source [file join [file dirname [info script]] post_route_ports.tcl]
 set_thread_count 8
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 set_routing_resources
@@ -89,6 +96,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] \
         [$inst getPlacementStatus] [pin_nets $inst]]
 }
+set flavours_before {}
+foreach inst [$block getInsts] {
+    dict set flavours_before [$inst getName] [[$inst getMaster] getName]
+}
 set pin_counts {}
 foreach net [$block getNets] {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
@@ -96,7 +107,12 @@ foreach net [$block getNets] {
 
 # loads across a macro (flow/far_loads.tcl), on the extracted slews: data pins over the Liberty
 # limit of 320 ps less 20, register clock pins over sign-off's 60 ps at SS
-lassign [split_far_loads 300 60] split_nets reroute_nets
+if {$flavour_round} {
+    set split_nets {}
+    set reroute_nets {}
+} else {
+    lassign [split_far_loads 300 60] split_nets reroute_nets
+}
 remove_fillers
 
 # parasitics for the repairs
@@ -106,7 +122,9 @@ remove_fillers
 # such nets after routing (run clean-7).
 
 # slew
-repair_design -slew_margin 20 -cap_margin 20
+if {!$flavour_round} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 
 # setup
 # The ECO times a net that it routes again on the placement estimate. In run spares-1 it had every
@@ -115,8 +133,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # too, with the ECO's margin.
 # Without buffering, which in run reroute-2 stopped the session in the global router (above). The
 # two rounds of dev-6 met setup by sizing and pin swaps alone.
+# Round 4 swaps flavours alone (see the top of this script).
 report_corner_slack "before the setup repair"
-repair_timing -setup -sequence "sizeup,swap,vt_swap" -setup_margin 10 -skip_buffer_removal
+set sequence [expr {$flavour_round ? "vt_swap" : "sizeup,swap,vt_swap"}]
+repair_timing -setup -sequence $sequence -setup_margin 10 -skip_buffer_removal
 report_corner_slack "after the setup repair, estimated"
 
 # hold
@@ -126,8 +146,46 @@ report_corner_slack "after the setup repair, estimated"
 # arrived 72 ps later than the ECO had estimated, and hold at FF read -50.0 ps on SI pins of
 # literal0_write_data. Hold is therefore repaired here on the extracted wires too, with the ECO's
 # 15 ps margin and its delay cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 12
+# Round 4 adds no cell, so it repairs no hold; the hold that its swaps leave is reported here and
+# after its routing.
+if {$flavour_round} {
+    # Every cell must be the one it was, up to its flavour, in its place, and no cell may come or go.
+    set swaps 0
+    set count 0
+    foreach inst [$block getInsts] {
+        incr count
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            error "post-route repair, round 4: new cell $name ($master)"
+        }
+        lassign [dict get $before $name] old_footprint old_x old_y
+        if {$old_footprint ne [footprint $master] || [list $old_x $old_y] ne [$inst getLocation]} {
+            error "post-route repair, round 4: $name changed from $old_footprint at $old_x $old_y to $master at\
+                [$inst getLocation]"
+        }
+    }
+    # the fill cells, which every round takes out and its routing session puts back, aside
+    set kept 0
+    dict for {name state} $before {
+        if {![string match FILLER* [lindex $state 0]]} {
+            incr kept
+        }
+    }
+    if {$count != $kept} {
+        error "post-route repair, round 4: [expr {$kept - $count}] cells are gone"
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $flavours_before [$inst getName]]
+            && [dict get $flavours_before [$inst getName]] ne [[$inst getMaster] getName]} {
+            incr swaps
+        }
+    }
+    puts "flavour swaps: $swaps cells, each in its footprint and place"
+} else {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 12
+}
 report_corner_slack "after the hold repair, estimated"
 
 # legalise

@@ -203,7 +203,7 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make global-route  # global route, clock balance and repair on global-route parasitics
     make route         # detailed routing, behind the setup gate (ROUTE_SETUP_LIMIT moves it)
     make final eco     # fill and GDS, the ECO in every mode and corner on extracted parasitics
-    make post-route    # three rounds on extracted wires: loads across a macro split off or routed again, slew, setup and hold repair, routing again
+    make post-route    # four rounds on extracted wires, each routed again: three of loads across a macro split off or routed again and slew, setup and hold repair, then one of flavour swaps for setup
     make views view-checks    # the hand-off views and their checks against the final database
     make keep-views    # copy the LEF, Liberty models, pin order and spare list into views/
     make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
