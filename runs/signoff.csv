@@ -6,8 +6,8 @@ lze,cell_area_um2,8742.15
 lze,core_area_um2,50860.9
 lze,die_area_um2,53016
 lze,die_aspect_ratio,1.5
-lze,excepted_endpoints,144
-lze,exceptions,12
+lze,excepted_endpoints,160
+lze,exceptions,13
 lze,hold_slack_ns,0.00328
 lze,max_delays_ns,1.25
 lze,period_ns,1.25
