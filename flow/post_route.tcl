@@ -27,10 +27,24 @@ if {$round == 1} {
 }
 set flavour_round [expr {$round == 4}]
 puts "post-route repair, round $round, on $input_stage.odb"
-load_stage $input_stage {slow fast}
+# Round 4 times setup as sign-off's func session does: SS alone, the extracted wires read first, then
+# the func SDC. An SDC's port budgets name the register whose clock arrives nearest the mean over the
+# session's corners, on the parasitics that the session holds when it reads the SDC. The flow SDC read
+# before the wires, with SS and FF, took u_front.u_match.a_select[22] for clk, and the func SDC read
+# after the wires at SS alone takes u_packer.side_count[16][0], as sign-off does, whose clock comes
+# 69 ps later than that of u_packer.bytes_sent[1]: on the database of run a-1, m_axis_tready to
+# u_packer.bytes_sent[1] read +19.9 ps in the flow's timing and -2.1 ps so, where sign-off read
+# -2.05 ps (signoff-a1; run ref-1).
+set corners [expr {$flavour_round ? {slow} : {slow fast}}]
+load_stage $input_stage $corners
 set ::clock_tree_built 1
-read_sdc [file join $project_root constraints lze_flow.sdc]
-source [file join [file dirname [info script]] post_route_ports.tcl]
+if {$flavour_round} {
+    read_spef -corner slow [file join $build_dir post_route.spef]
+    read_sdc [file join $project_root constraints lze_func.sdc]
+} else {
+    read_sdc [file join $project_root constraints lze_flow.sdc]
+    source [file join [file dirname [info script]] post_route_ports.tcl]
+}
 set_thread_count 8
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 set_routing_resources
@@ -48,7 +62,7 @@ global_route
 # wires of the routed database and routes again the nets that it touches and every net that the
 # last router reported.
 set spef_before [file join $build_dir [expr {$round == 1 ? "eco_after.spef" : "post_route.spef"}]]
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $spef_before
 }
 report_check_types -max_slew -max_capacitance -violators
@@ -256,7 +270,7 @@ set spef_after [file join $build_dir post_route.spef]
 route_in_sessions post_route $spef_after
 
 # reports
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $spef_after
 }
 report_corner_slack "after the post-route repair, round $round"
