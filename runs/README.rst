@@ -868,3 +868,103 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``release_1_2.rst``
+   * - func-2
+     - 4f5124b
+     - sign-off function checks (lock, design, bench, mutants, coverage, faults): all pass; fault rep_nice_length_strict caught by the smoke run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - a-1
+     - 5968a5c through the ECO, then 02fb9d8 (THREADS=8, fresh clone, empty HOME)
+     - make signoff: every stage, 4 post-route rounds, views, signoff-a1, project checks (all pass)
+     - 0.0 (flow SDC, round 4); sign-off -2.05
+     - 
+     - +12.7 (FF, sign-off)
+     - none
+     - 0 (router)
+     - 8,721.1 (sign-off)
+     - ``release_1_2.rst``
+   * - signoff-a1
+     - 02fb9d8, database of a-1
+     - whole run inside make signoff: 27 pass; slack (setup func SS -2.05 ps on m_axis_tready to u_packer.bytes_sent[1]), rebuilt (release 1.1's views) and record (wire length) fail
+     - -2.05
+     - 
+     - +12.7
+     - 
+     - drc, lvs pass
+     - 8,721.1
+     - ``release_1_2.rst``
+   * - rec-a1
+     - 02fb9d8 with a-1's views, database of a-1
+     - whole run with --record, own checkout and output folder: 28 pass, slack fails; figures not committed
+     - -2.05
+     - 
+     - +12.7
+     - 
+     - 
+     - 8,721.1
+     - ``release_1_2.rst``
+   * - cmp-1
+     - 40af81e, a-1's routed database before the ECO
+     - OpenSTA at FF: m_axis_tready paths under the capture SDC and under the flow SDC with and without the capture ports
+     - 
+     - 
+     - -38.3 capture, +51.1 flow SDC
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - r4-test
+     - 40af81e's round 4, copy of a-1's routed database before the ECO
+     - round 4 alone: 39 flavour swaps, no wire destroyed, routed; signoff-r4 (--only parasitics) passes
+     - 0.0 (from -109.5)
+     - 0.0
+     - 
+     - 
+     - 0 (router)
+     - 
+     - ``release_1_2.rst``
+   * - exc-1
+     - 40af81e, a-1's routed database before the ECO
+     - signoff run --only exceptions --record: exceptions 13, excepted endpoints 160, committed in 02fb9d8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - ref-1
+     - 4ebe32a's reading order, a-1's final database
+     - OpenSTA at SS: the clk reference register and slack of m_axis_tready to u_packer.bytes_sent[1] by SDC and reading order
+     - -2.1 (func SDC after the wires)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - r4c
+     - 4ebe32a's round 4, copy of a-1's final database
+     - round 4 with the func SDC at SS read after the wires: 1 flavour swap, routed
+     - +12.6 (from -2.1)
+     - 0.0
+     - +25.3 (SS)
+     - 
+     - 0 (router)
+     - 
+     - ``release_1_2.rst``
+   * - signoff-r4c
+     - 4ebe32a, database of r4c
+     - signoff run --only timing: slack, parasitics, electrical, corners, constrained, clocks, exceptions, sdc pass
+     - +12.6
+     - 
+     - +12.7
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``

@@ -113,7 +113,11 @@ from the RTL, as CI does to placement, and sign-off has no `[frozen]` table. The
 - the scan ports of group g timed in shift against `tclk_phase<g>_out` at the `scan_phase_clk[g]` pin, with the
   locked limits' scan entry `against = "pin"` (case D3): each scan input gets delay cells for hold in shift, and
   its setup to the SI pins is no path of func, where `scan_en` is low, with the scan check proving the structure
-  that this exception rests on.
+  that this exception rests on;
+- a bench case for a rep of exactly the nice length, which ends the search ahead of a longer chain candidate
+  (case `nice_length_order`, its fourth block), with no RTL change;
+- a post-route repair that also times the capture mode's port budgets, and a fourth round of threshold voltage
+  swaps alone, timed as sign-off's func session times setup.
 
 The metal fix of interface revision 2 on release 1.1's database was not released, since sign-off's `routing` and
 `drc` still found corner spacing between its new and held wires (`runs/metal_fix_1_1.rst`). Its scripts stay in
@@ -121,32 +125,43 @@ the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `fl
 `flow/gds_checks.mk`, `flow/base_1_1.digest`, `scripts/base/`, `scripts/checks/gds_layers*`,
 `eco/metal_fix.edits`), and they run as `make signoff` at commit abf1348.
 
-Open for release 1.2, so no commit is release 1.2 yet (run `clean-8` and its sign-off run `signoff-c8`,
-`runs/release_1_2.rst`):
+Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`, `r4c`, `signoff-r4c` and
+`d-1`, `runs/release_1_2.rst`):
 
-- Setup at SS on one BIST compare path, from `u_mbist.bist_background` to `u_literal1.u_bist.bist_fail`
-  (1.07 ns of logic across the die): `signoff-c8` on the database of `clean-8` (two post-route rounds) reads
-  -4.26 ps, and its `slack` check is the only sign-off check that fails with that build's views. The post-route
-  repair now runs a third round, which left -0.4 ps in the flow's own timing; a fourth made it -11.6 ps and was
-  dropped. On a routed database, three threshold voltage swaps, which keep every footprint, met it in the flow's
-  timing (run `vt-1`), and sign-off's `slack` then passed (`signoff-vt2`), but with nothing routed after the
-  swaps its `parasitics` check found the six nets of the swapped cells partial, so that pass rests on them. A pass of that kind followed by
-  a routing session is the next step; it is not in the flow.
-- The views in `views/` and `runs/signoff.csv` are still release 1.1's, to be renewed with `make keep-views`
-  and `--record` from a layout that passes.
-- The release build itself (`make signoff` from a clean clone of one commit, then `--release`) and the README
-  release row and targets table from it.
-- The IR load's 'tool:' row stands; its figures for release 1.2 are to come from the release build's
-  `make checks`. Signoff 1.6d, read again for this release, still has no setting for that load.
+- The layout that the flow of commit 4ebe32a builds has no whole sign-off run yet. `a-1` (a fresh clone through
+  the ECO, its post-route stage and sign-off on commit 02fb9d8) passed every sign-off check but three: `slack`,
+  on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`), `rebuilt`
+  and `record` (below). The post-route repair's fourth round now times setup as sign-off's func session does,
+  and on a copy of `a-1`'s final database it met that path with one threshold voltage swap: sign-off's timing
+  checks then all passed, setup +12.6 ps and hold +12.7 ps at worst (`signoff-r4c`). That database has the
+  fourth round twice, so it is not the layout of the flow; run `d-1` is, and is described in the record.
+- `views/` and `runs/signoff.csv` hold release 1.1's views and figures but for the record's exceptions (13
+  exceptions, 160 endpoints, renewed from `a-1`'s routed database in run `exc-1`). On a layout of release 1.2,
+  `rebuilt` fails on the three Liberty models and the spare list, and `record` on the wire length (730,480 um
+  against 681,350): both are to be renewed with `make keep-views` and `--record` from a layout that passes.
+- The release build itself (`make signoff` from a clean clone of one commit) and the README release row and
+  targets table from it.
+- Hold inside the block is +12.7 ps at worst at FF (`signoff-a1`), and the fourth round judges its swaps at SS
+  alone, so hold after them is judged by sign-off only.
+- The IR load's 'tool:' row stands. The project's estimate on `a-1` reads VDD 2.80%, VSS 2.27% at 49.3 mW
+  (`make checks`). Signoff 1.6d, read again for this release, still has no setting for that load.
+
+Closed for release 1.2 by these runs: a rep of exactly the nice length, 64 bytes, ends the search, and a fourth
+block of case `nice_length_order` shows it at the ports: with the rep test made strict
+(`tests/faults/rep_nice_length_strict.patch`, a `[[fault]]` of sign-off) the bench's smoke run fails, where before
+every bench run passed (`func-2`). The post-route repair times the capture mode's port budgets on `tclk` beside
+the flow SDC's on `clk`, so its hold repair meets both: on `a-1` hold passes in every mode and corner, where
+the flow SDC alone read `m_axis_tready` to `u_packer.m_axis_tvalid` 89 ps better than the capture mode (`cmp-1`).
+The BIST compare path of `signoff-c8` no longer limits setup (`signoff-a1`). Every project check passed on
+`a-1`'s final database: utilization 52.8%, SLVT share 9.83%, hold buffers 1.93%, the spare cells, scan shift,
+the four-state reset and BIST on both netlists.
 
 Closed for release 1.2 by `clean-8`: utilization 52.8% at the final database (`clean-7`: 53.2%), after
 placement's slew repair without BUFx16f and BUFx24 and hold repair with the delay cells at the clock tree
 stage; no pin over the slew limit after any post-route round, since a data net whose loads all lie across a
-macro is now routed again (`net3764` of `clean-7` was 0.350 ns, from a detour that the ECO's routing gave it);
-every other check of `signoff-c8` passes, `rebuilt` with that build's views, `drc`, `lvs`, `routing`,
-`clocks` and `electrical` among them. The post-route repair routes globally in its own session, which two
-crashes of the router's record called for, and synthesis runs the platform flow with `-j1`, since `make -j2`
-ran it twice at once (`clean-8a`).
+macro is now routed again (`net3764` of `clean-7` was 0.350 ns, from a detour that the ECO's routing gave it).
+The post-route repair routes globally in its own session, which two crashes of the router's record called for,
+and synthesis runs the platform flow with `-j1`, since `make -j2` ran it twice at once (`clean-8a`).
 
 ## Releases
 
