@@ -968,3 +968,23 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``release_1_2.rst``
+   * - d-1
+     - 02fb9d8 fresh clone (THREADS=8, empty HOME) through the ECO; post-route and later on 4ebe32a after the first routing session was stopped for want of memory
+     - make signoff: every stage, 4 post-route rounds (round 4: 5 flavour swaps), views and their checks, floorplan check; its own sign-off run stopped; project checks
+     - +12.6 (func SS, signoff-d1t)
+     - 0.0
+     - +12.7 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``release_1_2.rst``
+   * - signoff-d1t
+     - 4ebe32a, database of d-1
+     - signoff run --only timing: slack (54 of 54), parasitics, electrical, corners, constrained, clocks, exceptions, sdc pass
+     - +12.6
+     - 
+     - +12.7
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``

@@ -125,16 +125,16 @@ the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `fl
 `flow/gds_checks.mk`, `flow/base_1_1.digest`, `scripts/base/`, `scripts/checks/gds_layers*`,
 `eco/metal_fix.edits`), and they run as `make signoff` at commit abf1348.
 
-Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`, `r4c`, `signoff-r4c` and
-`d-1`, `runs/release_1_2.rst`):
+Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`, `d-1`, `signoff-d1t` and
+`rec-d1`, `runs/release_1_2.rst`):
 
-- The layout that the flow of commit 4ebe32a builds has no whole sign-off run yet. `a-1` (a fresh clone through
-  the ECO, its post-route stage and sign-off on commit 02fb9d8) passed every sign-off check but three: `slack`,
-  on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`), `rebuilt`
-  and `record` (below). The post-route repair's fourth round now times setup as sign-off's func session does,
-  and on a copy of `a-1`'s final database it met that path with one threshold voltage swap: sign-off's timing
-  checks then all passed, setup +12.6 ps and hold +12.7 ps at worst (`signoff-r4c`). That database has the
-  fourth round twice, so it is not the layout of the flow; run `d-1` is, and is described in the record.
+- The layout that the flow of commit 4ebe32a builds (run `d-1`) passes sign-off's timing checks: setup +12.6 ps
+  and hold +12.7 ps at worst, every mode and corner (`signoff-d1t`). Its whole sign-off run with its own views
+  (`rec-d1`) is in the record as far as it went. `d-1` is not a release build: it began as a fresh clone of
+  commit 02fb9d8, and its post-route stage, stopped once for want of memory, ran again on 4ebe32a, which changes
+  only `flow/post_route.tcl`. On `a-1` (round 4 in its first form) every sign-off check but three passed:
+  `slack`, on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`, which
+  the fourth round now times as sign-off does), `rebuilt` and `record` (below).
 - `views/` and `runs/signoff.csv` hold release 1.1's views and figures but for the record's exceptions (13
   exceptions, 160 endpoints, renewed from `a-1`'s routed database in run `exc-1`). On a layout of release 1.2,
   `rebuilt` fails on the three Liberty models and the spare list, and `record` on the wire length (730,480 um
