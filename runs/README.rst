@@ -988,3 +988,13 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``release_1_2.rst``
+   * - rec-d1
+     - 4ebe32a with d-1's views, database of d-1
+     - whole sign-off run with --record, own checkout and output folder: SIGNOFF PASS, 29 checks pass; figures and views committed
+     - +12.6
+     - 
+     - +12.7
+     - 
+     - drc, lvs pass
+     - 8,721.1
+     - ``release_1_2.rst``

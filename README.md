@@ -129,22 +129,23 @@ Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`,
 `rec-d1`, `runs/release_1_2.rst`):
 
 - The layout that the flow of commit 4ebe32a builds (run `d-1`) passes sign-off's timing checks: setup +12.6 ps
-  and hold +12.7 ps at worst, every mode and corner (`signoff-d1t`). Its whole sign-off run with its own views
-  (`rec-d1`) is in the record as far as it went. `d-1` is not a release build: it began as a fresh clone of
+  and hold +12.7 ps at worst, every mode and corner (`signoff-d1t`). A whole sign-off run on it with its own views
+  (`rec-d1`) gave SIGNOFF PASS. `d-1` is not a release build: it began as a fresh clone of
   commit 02fb9d8, and its post-route stage, stopped once for want of memory, ran again on 4ebe32a, which changes
   only `flow/post_route.tcl`. On `a-1` (round 4 in its first form) every sign-off check but three passed:
   `slack`, on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`, which
   the fourth round now times as sign-off does), `rebuilt` and `record` (below).
-- `views/` and `runs/signoff.csv` hold release 1.1's views and figures but for the record's exceptions (13
-  exceptions, 160 endpoints, renewed from `a-1`'s routed database in run `exc-1`). On a layout of release 1.2,
-  `rebuilt` fails on the three Liberty models and the spare list, and `record` on the wire length (730,480 um
-  against 681,350): both are to be renewed with `make keep-views` and `--record` from a layout that passes.
+- `views/` and `runs/signoff.csv` now hold `d-1`'s views and the figures of `rec-d1`, a whole sign-off run on
+  `d-1` with those views, which gave SIGNOFF PASS with 29 checks passing (`lock` not applicable in that
+  checkout). A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
+  thread count, but no clean build has shown it yet.
 - The release build itself (`make signoff` from a clean clone of one commit) and the README release row and
   targets table from it.
 - Hold inside the block is +12.7 ps at worst at FF (`signoff-a1`), and the fourth round judges its swaps at SS
   alone, so hold after them is judged by sign-off only.
 - The IR load's 'tool:' row stands. The project's estimate on `a-1` reads VDD 2.80%, VSS 2.27% at 49.3 mW
-  (`make checks`). Signoff 1.6d, read again for this release, still has no setting for that load.
+  (`make checks`). On `d-1` it was not judged, since `rec-d1`'s report, made from another checkout, does not name
+  `d-1`'s database. Signoff 1.6d, read again for this release, still has no setting for that load.
 
 Closed for release 1.2 by these runs: a rep of exactly the nice length, 64 bytes, ends the search, and a fourth
 block of case `nice_length_order` shows it at the ports: with the rep test made strict
