@@ -128,8 +128,9 @@ include flow/checks.mk
 
 # sign-off
 # From a clean checkout: the RTL through every stage to the ECO, the post-route repair and the hand-off views, the
-# floorplan check, the signoff command's whole run, and then the project's checks on the final
-# database, since the IR load takes the workload's power from that run. Each goes ahead when an
+# view checks, the views written a second time and compared with the first, the floorplan check, the signoff
+# command's whole run, and then the project's checks on the final database, since the IR load takes the
+# workload's power from that run. Each goes ahead when an
 # earlier one fails, and the target fails at the end if any did. Detailed
 # routing starts whatever the setup slack at global route, so that every miss reaches the reports.
 .PHONY: signoff
@@ -138,6 +139,7 @@ signoff: $(BUILD)/post_route.odb
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory view-repeat || status=1; \
 	$(MAKE) --no-print-directory check CHECK_DB=$(BUILD)/final/lze.odb || status=1; \
 	signoff run signoff/lze.toml -D build=$(BUILD) --out build/signoff/lze || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PLACE=$(BUILD)/final/lze.odb CHECK_CTS=$(BUILD)/final/lze.odb \

@@ -385,7 +385,10 @@ on the final database and that corner's SPEF. The constraints are read without p
 driving cells. The model writer sets the first three aside anyway, and it would count an input's driving cell
 into every arc, which on ASAP7 makes the chip read hold from the block about 25 ps too optimistically. The chip
 applies its own derates to the model. The flow's constraints cover func and capture at once, so the model has
-arcs against ``clk``, ``pclk`` and ``tclk``:
+arcs against ``clk``, ``pclk`` and ``tclk``. The model writer lists the timing groups of a pin with arcs of several
+clocks in an order that changes from session to session, so the views stage puts each pin's timing groups in a
+fixed order, by related pin, timing type, timing sense and condition (``scripts/views/sort_liberty.py``), and
+leaves every line as written:
 
 - setup and hold of every data input against the clocks that capture it, and clock to output of every output
   against the clocks that launch it, as scalars for inputs and as tables over the load for outputs;
@@ -415,7 +418,12 @@ Checks of the views
 -------------------
 
 ``make view-checks`` runs these checks on the views of the build folder and fails when one of them does. Each
-was seen to fail on a bad input.
+was seen to fail on a bad input. ``make view-repeat``, which ``make signoff`` also runs, writes the three Liberty
+models, the LEF, the pin order and the spare list a second time from the final database, each in a session of
+its own, and fails unless every file equals the first write byte for byte. ``make view-repeat-faults`` runs its
+comparison on copies of the views with two timing groups of a pin swapped, with one line of the LEF changed and
+with the pin order missing, each of which must fail; the ordering script must give the swapped model and the
+kept one the same text and must stop on a model with a group left open.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ VIEW_MODES := func shift capture
 VIEW_THREADS ?= 4
 VIEW_OPENROAD := openroad -no_splash -no_init -threads $(VIEW_THREADS) -exit
 VIEWS_INPUTS := flow/common.tcl flow/views.tcl flow/views.mk scripts/views/libraries.tcl scripts/views/abstract.tcl \
-	scripts/views/pin_order.tcl scripts/views/spare_list.tcl scripts/views/mode_sdc.tcl constraints/lze_flow.sdc \
+	scripts/views/pin_order.tcl scripts/views/spare_list.tcl scripts/views/mode_sdc.tcl scripts/views/sort_liberty.py \
+	constraints/lze_flow.sdc \
 	$(VIEW_MODES:%=constraints/lze_%.sdc)
 INPUTS_views = $(VIEWS_INPUTS)
 
@@ -41,6 +42,27 @@ view-checks: $(VIEWS)/lze.lef
 	scripts/views/check_lef $(BUILD) || status=1; \
 	for corner in slow fast; do scripts/views/check_liberty $(BUILD) $$corner || status=1; done; \
 	exit $$status
+
+# the views written a second time from the same final database, each corner and the abstract in
+# a session of its own, must equal the first write byte for byte: every file that sign-off's
+# rebuilt check holds to views/ has to come out the same from every build
+VIEW_REPEAT := $(BUILD)/views_repeat
+.PHONY: view-repeat view-repeat-faults
+view-repeat: $(VIEWS)/lze.lef
+	@rm -rf $(VIEW_REPEAT); mkdir -p $(VIEW_REPEAT); status=0; pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+		LZE_VIEWS=$(VIEW_REPEAT) VIEW_CORNER=$$corner $(VIEW_OPENROAD) flow/views.tcl > $(VIEW_REPEAT)/views_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	LZE_VIEWS=$(VIEW_REPEAT) $(VIEW_OPENROAD) scripts/views/abstract.tcl > $(VIEW_REPEAT)/views_abstract.log 2>&1 || status=1; \
+	if [ $$status -ne 0 ]; then tail -5 $(VIEW_REPEAT)/views_*.log; echo "view repeat: FAIL, a second write stopped"; exit 1; fi; \
+	python3 scripts/views/compare_views.py $(VIEWS) $(VIEW_REPEAT) $(KEPT_VIEWS)
+
+# the comparison of view-repeat against altered copies of the first write: two timing groups of
+# a pin swapped in the slow model, one line of the LEF changed, the pin order missing; each must fail
+view-repeat-faults: $(VIEWS)/lze.lef
+	@scripts/views/view_repeat_faults $(VIEWS) $(BUILD)/views_repeat_faults $(KEPT_VIEWS)
 
 # clock insertion delay and skew at SS and FF for the integration notes
 clock-report: $(VIEWS)/lze.lef

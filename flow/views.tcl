@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $project_root scripts views libraries.tcl]
 
 set corner $::env(VIEW_CORNER)
-set views_dir [file join $build_dir views]
+# LZE_VIEWS writes the views to another folder, as the repeat check does.
+if {[info exists ::env(LZE_VIEWS)]} {
+    set views_dir [file normalize $::env(LZE_VIEWS)]
+} else {
+    set views_dir [file join $build_dir views]
+}
 file mkdir $views_dir
 
 read_corner_libraries $corner
@@ -46,4 +51,9 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 # timing model
-write_timing_model -library_name lze_$corner -cell_name lze [file join $views_dir lze_$corner.lib]
+# The writer lists the timing groups of a pin with arcs of several clocks in an order that
+# differs from session to session, so the model is written aside and its timing groups put in
+# a fixed order (scripts/views/sort_liberty.py) before it becomes the view.
+set written [file join $views_dir lze_${corner}_written.lib]
+write_timing_model -library_name lze_$corner -cell_name lze $written
+puts [exec python3 [file join $project_root scripts views sort_liberty.py] $written [file join $views_dir lze_$corner.lib]]

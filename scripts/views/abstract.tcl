@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] pin_order.tcl]
 source [file join [file dirname [info script]] spare_list.tcl]
 
-set views_dir [file join $build_dir views]
+# LZE_VIEWS writes the views to another folder, as the repeat check does.
+if {[info exists ::env(LZE_VIEWS)]} {
+    set views_dir [file normalize $::env(LZE_VIEWS)]
+} else {
+    set views_dir [file join $build_dir views]
+}
 file mkdir $views_dir
 read_db [file join $build_dir final lze.odb]
 

@@ -117,7 +117,10 @@ from the RTL, as CI does to placement, and sign-off has no `[frozen]` table. The
 - a bench case for a rep of exactly the nice length, which ends the search ahead of a longer chain candidate
   (case `nice_length_order`, its fourth block), with no RTL change;
 - a post-route repair that also times the capture mode's port budgets, and a fourth round of threshold voltage
-  swaps alone, timed as sign-off's func session times setup.
+  swaps alone, timed as sign-off's func session times setup;
+- Liberty models whose timing groups stand in a fixed order in each pin (`scripts/views/sort_liberty.py`), and
+  `make view-repeat` in `make signoff`, which writes the six kept views a second time from the final database and
+  fails unless each equals the first write.
 
 The metal fix of interface revision 2 on release 1.1's database was not released, since sign-off's `routing` and
 `drc` still found corner spacing between its new and held wires (`runs/metal_fix_1_1.rst`). Its scripts stay in
@@ -135,9 +138,9 @@ Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`,
   only `flow/post_route.tcl`. On `a-1` (round 4 in its first form) every sign-off check but three passed:
   `slack`, on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`, which
   the fourth round now times as sign-off does), `rebuilt` and `record` (below).
-- `views/` and `runs/signoff.csv` now hold `d-1`'s views and the figures of `rec-d1`, a whole sign-off run on
-  `d-1` with those views, which gave SIGNOFF PASS with 29 checks passing (`lock` not applicable in that
-  checkout). A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
+- `views/` and `runs/signoff.csv` now hold `d-1`'s views, with the timing groups of the Liberty models in the
+  fixed order (run `views-2`), and the figures of `rec-d1`, a whole sign-off run on `d-1` with its views as
+  first written, which gave SIGNOFF PASS with 29 checks passing (`lock` not applicable in that checkout). A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
   thread count, but no clean build has shown it yet.
 - The release build itself (`make signoff` from a clean clone of one commit) and the README release row and
   targets table from it.
@@ -221,10 +224,12 @@ design off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platf
     make final eco     # fill and GDS, the ECO in every mode and corner on extracted parasitics
     make post-route    # four rounds on extracted wires, each routed again: three of loads across a macro split off or routed again and slew, setup and hold repair, then one of flavour swaps for setup
     make views view-checks    # the hand-off views and their checks against the final database
+    make view-repeat   # the views written a second time from the final database, each equal to the first
+    make view-repeat-faults   # view-repeat's comparison and the Liberty ordering on altered copies of the views
     make keep-views    # copy the LEF, Liberty models, pin order and spare list into views/
     make clock-report risk-report   # insertion delay and skew, and the known risks, on the final database
     make layout-picture LAYOUT_RUN=NAME   # runs/layout.png from the final DEF
-    make signoff       # from a clean checkout: every stage, the views, signoff's whole run, the project's checks
+    make signoff       # from a clean checkout: every stage, the views and their repeat, signoff's whole run, the project's checks
 
 `BUILD=build/NAME` moves a flow run to another folder. Every stage reruns when the content of its inputs
 changes. `build` may be a link to a cache folder.
