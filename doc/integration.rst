@@ -93,17 +93,18 @@ the chip's ECO flow. A fix lifts the inputs that it needs off the tie net. A spa
 nearest leaf net of its domain's tree (``clkbuf_leaf_*``), its reset through spare gates in front of ``D``, and
 stays off the scan chains unless the fix splices it into one.
 
-Metal fix of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~
+Metal fix on release 1.1's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is to carry interface revision 2 in metal and vias alone on release 1.1's layout, and is not
-released yet (README, Release 1.2 in progress). Every cell, place and fill of release 1.1 is kept, so the base masks of the 32 instances stay as they are. Only M1, V1, M2, V2 and M3
-change: M2 and M3 carry the new wires, V2 joins them, and M1 and V1 are the vias onto the cells' M1 pins. M4 to
-M9, V3 to V8 and every base layer are those of release 1.1. The fix takes 28 cells of six groups
-(``spare_x180_y13``, ``spare_x203_y13``, ``spare_x203_y98``, ``spare_x203_y69``, ``spare_x246_y69`` and
-``spare_x263_y69``), so 800 spare cells remain, among them every flop, XOR2 and buffer and every cell of the
-other 63 groups. ``views/lze_spares.csv`` names the net that each used cell drives in its
-column ``used_for``, empty for a free cell.
+A fix of interface revision 2 in metal and vias alone on release 1.1's layout was built and not released, since
+sign-off still found corner spacing between its new and held wires (README, Release 1.2 in progress). Release
+1.2 is instead a new layout from the RTL, whose spare cells are all free. The fix kept every cell, place and fill
+of release 1.1, so the base masks of the 32 instances stayed as they were. Only M1, V1, M2, V2 and M3
+changed: M2 and M3 carried the new wires, V2 joined them, and M1 and V1 were the vias onto the cells' M1 pins. M4 to
+M9, V3 to V8 and every base layer were those of release 1.1. The fix took 28 cells of six groups of release
+1.1 (``spare_x180_y13``, ``spare_x203_y13``, ``spare_x203_y98``, ``spare_x203_y69``, ``spare_x246_y69`` and
+``spare_x263_y69``). ``views/lze_spares.csv`` names in its column ``used_for`` the net that each used cell
+drives, empty for a free cell.
 
 Outline and pins
 ----------------

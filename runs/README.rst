@@ -998,3 +998,23 @@ typical-only fakeram views, so every timing figure is an estimate.
      - drc, lvs pass
      - 8,721.1
      - ``release_1_2.rst``
+   * - views-1
+     - e2ea84b's views script, database of d-1
+     - the slow model written three times: equal to each other, different in order from d-1's own (line 262); equal once ordered
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - views-2
+     - 4869b93, database of d-1
+     - make views view-repeat view-repeat-faults: 6 of 6 views equal between two writes; the models as written differ (slow, line 262); every altered copy fails; ordered models kept in views/
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
