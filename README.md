@@ -138,9 +138,15 @@ Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`,
   only `flow/post_route.tcl`. On `a-1` (round 4 in its first form) every sign-off check but three passed:
   `slack`, on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`, which
   the fourth round now times as sign-off does), `rebuilt` and `record` (below).
-- `views/` and `runs/signoff.csv` now hold `d-1`'s views, with the timing groups of the Liberty models in the
-  fixed order (run `views-2`), and the figures of `rec-d1`, a whole sign-off run on `d-1` with its views as
-  first written, which gave SIGNOFF PASS with 29 checks passing (`lock` not applicable in that checkout). A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
+- `views/` holds the views of run `clean-9`, a clean build of commit 4869b93, whose layout differs from `d-1`'s
+  from the clock tree stage on (below); `runs/signoff.csv` still holds the figures of `rec-d1`, a whole
+  sign-off run on `d-1` with its own views, which gave SIGNOFF PASS with 29 checks passing.
+- Two builds of the same inputs on this machine gave two layouts: `d-1` and `a-1` (and a clean build of
+  commit e2ea84b on another machine) mirror 21,398 cells after the clock tree and read setup -28.3 ps at
+  global route; `clean-9` and a second clean build of 4869b93, stopped at global route, mirror 21,397 and read
+  -17.7 ps. The clock tree stage's inputs and the placed database are byte-equal between them. What makes the
+  clock tree stage differ was not found, so a build may give either layout, and only one of them equals
+  `views/`. A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
   thread count, but no clean build has shown it yet.
 - The release build itself (`make signoff` from a clean clone of one commit) and the README release row and
   targets table from it.
