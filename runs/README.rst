@@ -1018,3 +1018,33 @@ typical-only fakeram views, so every timing figure is an estimate.
      - 
      - 
      - ``release_1_2.rst``
+   * - clean-9
+     - 4869b93, fresh clone
+     - make signoff: every stage, views (repeat 6 of 6 equal), signoff-9 30 pass, failed rebuilt alone (views/ held d-1's models); every project check passes; layout differs from d-1's from the clock tree stage
+     - +10.3
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0 (router); drc, lvs pass
+     - 8,722.3
+     - ``release_1_2.rst``
+   * - clean-10
+     - 4869b93, fresh clone at d-1's path
+     - stopped at global route: clock tree database byte-equal to clean-9's (21,397 cells mirrored)
+     - -17.7 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - rec-9
+     - f79c4f8, database of clean-9
+     - signoff run --record: SIGNOFF PASS, 30 checks pass (lock and rebuilt 6 of 6 among them); figures committed
+     - +10.3
+     - 0
+     - +3.7
+     - 
+     - drc, lvs pass
+     - 8,722.3
+     - ``release_1_2.rst``

@@ -128,8 +128,8 @@ the tree outside the build and CI (`flow/metal_fix.mk`, `flow/metal_fix.py`, `fl
 `flow/gds_checks.mk`, `flow/base_1_1.digest`, `scripts/base/`, `scripts/checks/gds_layers*`,
 `eco/metal_fix.edits`), and they run as `make signoff` at commit abf1348.
 
-Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`, `d-1`, `signoff-d1t` and
-`rec-d1`, `runs/release_1_2.rst`):
+Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`, `d-1`, `signoff-d1t`,
+`rec-d1`, `clean-9`, `clean-10` and `rec-9`, `runs/release_1_2.rst`):
 
 - The layout that the flow of commit 4ebe32a builds (run `d-1`) passes sign-off's timing checks: setup +12.6 ps
   and hold +12.7 ps at worst, every mode and corner (`signoff-d1t`). A whole sign-off run on it with its own views
@@ -139,22 +139,24 @@ Open for release 1.2, so no commit is release 1.2 yet (runs `a-1`, `signoff-a1`,
   `slack`, on one port path at -2.05 ps (setup in func at SS, `m_axis_tready` to `u_packer.bytes_sent[1]`, which
   the fourth round now times as sign-off does), `rebuilt` and `record` (below).
 - `views/` holds the views of run `clean-9`, a clean build of commit 4869b93, whose layout differs from `d-1`'s
-  from the clock tree stage on (below); `runs/signoff.csv` still holds the figures of `rec-d1`, a whole
-  sign-off run on `d-1` with its own views, which gave SIGNOFF PASS with 29 checks passing.
+  from the clock tree stage on (below), and `runs/signoff.csv` the figures of `rec-9`, a whole sign-off run with
+  `--record` on `clean-9`'s database from a clone of commit f79c4f8: SIGNOFF PASS, 30 checks passing, `lock` and
+  `rebuilt` among them. `clean-9` itself failed `rebuilt` alone, since its commit held `d-1`'s models; every
+  other sign-off check and every project check passed on it: setup +10.3 ps, hold +3.7 ps at FF, IR load VDD
+  2.80%, VSS 2.27% at 49.3 mW.
+- The release build of commit f79c4f8 (`clean-11`), a fresh clone with an empty build folder, had not finished
+  at this commit.
 - Two builds of the same inputs on this machine gave two layouts: `d-1` and `a-1` (and a clean build of
   commit e2ea84b on another machine) mirror 21,398 cells after the clock tree and read setup -28.3 ps at
   global route; `clean-9` and a second clean build of 4869b93, stopped at global route, mirror 21,397 and read
   -17.7 ps. The clock tree stage's inputs and the placed database are byte-equal between them. What makes the
   clock tree stage differ was not found, so a build may give either layout, and only one of them equals
-  `views/`. A clean build of this flow is expected to give the same layout, since its stages repeat at a fixed
-  thread count, but no clean build has shown it yet.
-- The release build itself (`make signoff` from a clean clone of one commit) and the README release row and
-  targets table from it.
-- Hold inside the block is +12.7 ps at worst at FF (`signoff-a1`), and the fourth round judges its swaps at SS
+  `views/`.
+- The README release row and targets table from the release build.
+- Hold inside the block is +3.7 ps at worst at FF (`signoff-9`), and the fourth round judges its swaps at SS
   alone, so hold after them is judged by sign-off only.
-- The IR load's 'tool:' row stands. The project's estimate on `a-1` reads VDD 2.80%, VSS 2.27% at 49.3 mW
-  (`make checks`). On `d-1` it was not judged, since `rec-d1`'s report, made from another checkout, does not name
-  `d-1`'s database. Signoff 1.6d, read again for this release, still has no setting for that load.
+- The IR load's 'tool:' row stands. The project's estimate on `clean-9` reads VDD 2.80%, VSS 2.27% at 49.3 mW
+  (`make checks`). Signoff 1.6d, read again for this release, still has no setting for that load.
 
 Closed for release 1.2 by these runs: a rep of exactly the nice length, 64 bytes, ends the search, and a fourth
 block of case `nice_length_order` shows it at the ports: with the rep test made strict
