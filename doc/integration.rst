@@ -4,8 +4,11 @@ Peppermint-LZE integration notes
 Peppermint-LZE is one LZMA compression engine, hardened flat as the block ``lze`` in ASAP7 and placed 32 times on
 the storage offload chip. It takes blocks from the router on its west edge and sends streams to the DMA across
 the die from its east edge. Its ports, registers and reset behaviour are specified in Peppermint-LZE interface,
-and its structure in Peppermint-LZE specification. Release 1.1 is signed off by its release build, run
-``clean-6``, and its one open item, the IR load that sign-off's ``ir`` check cannot take, stands in the README.
+and its structure in Peppermint-LZE specification. Release 1.2 is signed off by its release build, run
+``clean-11``, and release 1.1 by run ``clean-6``; the one open item of each, the IR load that sign-off's ``ir``
+check cannot take, stands in the README. The figures of these notes are those of release 1.1 (``clean-6``)
+unless a section names another run; they were not renewed for release 1.2, whose figures are in the README's
+targets table and the run record Release 1.2.
 
 Hand-off views
 --------------

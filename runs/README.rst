@@ -1048,3 +1048,23 @@ typical-only fakeram views, so every timing figure is an estimate.
      - drc, lvs pass
      - 8,722.3
      - ``release_1_2.rst``
+   * - clean-11
+     - f79c4f8, fresh clone (release 1.2)
+     - make signoff, exit 0 after 208 min: every stage as clean-9 (post-route database byte-equal), views equal to views/ and their repeat 6 of 6, signoff-11 SIGNOFF PASS (31 checks), every project check passes
+     - +10.3
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0 (router); drc, lvs pass
+     - 8,722.3
+     - ``release_1_2.rst``
+   * - release-9
+     - b23f124, database of clean-9
+     - signoff run --release with the renewed figures: SIGNOFF PASS, 31 checks pass (lock, rebuilt 6 of 6, record 19 of 19 among them)
+     - +10.3
+     - 0
+     - +3.7
+     - 
+     - drc, lvs pass
+     - 8,722.3
+     - ``release_1_2.rst``
