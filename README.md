@@ -80,8 +80,8 @@ Open for release 1.2:
 - The IR load, which sign-off's `ir` check cannot take (below). It is the only row in `signoff/pending`.
 - Two clean builds of the same inputs can give two layouts. Runs `a-1` and `d-1`, and a clean build of
   commit e2ea84b on another machine, mirror 21,398 cells at the end of the clock tree stage and read setup
-  -28.3 ps at global route; `clean-9`, `clean-10` and `clean-11` mirror 21,397 and read -17.7 ps. Their placed
-  databases and clock tree inputs are byte-equal. What makes the clock tree stage part was not found. `views/`
+  -28.3 ps at global route; `clean-9` and `clean-11` mirror 21,397 and read -17.7 ps, and so does `clean-10` in
+  its mirroring, stopped at global route. Their placed databases and clock tree inputs are byte-equal. What makes the clock tree stage part was not found. `views/`
   holds the views of the second layout, so a build that gives the first fails sign-off's `rebuilt` check on
   the three Liberty models.
 - Hold margin inside the block is small: +3.7 ps at FF in every mode, on `u_coder.read_address[2]` to the scan
